@@ -291,8 +291,9 @@ The top is an L of about 200 x 575 um, about 78,000 um2. The FEC decoder fills t
 northeast notch.
 
 - West column, from west to east: the partition (55 um), a channel with the packer and read
-  registers, the two ``fakeram7_64x256`` (33.25 x 46.8 um) stacked with pins facing west,
-  and a channel to the notch. With channels of 10.8 um and a 2.2 um edge gap that is
+  registers, the two ``fakeram7_64x256`` (33.25 x 46.8 um) stacked 2.16 um apart with pins
+  facing west, and a channel to the notch. Abutted, the upper SRAM's lowest pin wire broke
+  metal spacing against the lower SRAM. With channels of 10.8 um and a 2.2 um edge gap that is
   112 um, so the notch's west wall lies at about x = 115 um.
 - The two macros of an instance take 93.6 um of the partition's 138 um height.
 - Four partitions take 552 um of the 575 um height. The 23 um left holds the three channels
@@ -304,10 +305,13 @@ northeast notch.
   ``u_part0``'s macros, about 88 x 140 um, holds the controller, the overhead capture, the
   register block and the output registers of ``fec0`` and ``fec1``.
 - ``fec2`` and ``fec3`` leave on the notch's west wall beside their macros, ``fec0`` and
-  ``fec1`` on its floor. Each output has 131 pins, 16.8 um at two tracks a pin on M6 or M7.
+  ``fec1`` on its floor. Each output has 131 pins, spread over its SRAM pair's height on
+  M4 on the wall, or over half the floor on M5.
 - The 1,040 lane pins sit on the west edge, each lane's pins in front of its band. The
   register port, clocks, reset and scan pins (105 in all) sit on the south edge.
-- The top routes to M7.
+- The top routes to M7. The core stands 0.54 um inside the die; on the notch's wall and
+  floor, M2 and M3 obstructions cover that margin, where detailed routing had put jogs within
+  spacing of the die's edge.
 
 Clock plan
 ----------

@@ -54,7 +54,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-gp top-place top-reports top-cts top-grt top-route top-final top-signoff top-final-reports
+.PHONY: top-synth top-floorplan top-gp top-place top-reports top-cts top-grt top-droute top-route top-final top-signoff top-final-reports
 
 # Scan flops are swapped into 1_synth.odb in a session without constraints.
 TOP_SCAN_SWAP = TOP_SCAN_ODB=$(TOP_RESULTS)/1_synth.odb openroad -exit -no_init \
@@ -78,7 +78,8 @@ top-place: top-floorplan
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place.sha256 $(TOP_COMMON) \
 	$(addprefix flow/dsk_top/,clock_common.tcl clock_tree.tcl post_cts.tcl scan_reorder.tcl)
 TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.sha256 flow/dsk_top/global_route.tcl
-TOP_ROUTE_INPUTS := $(TOP_STAMPS)/grt.sha256 flow/dsk_top/eco.tcl
+TOP_DROUTE_INPUTS := $(TOP_STAMPS)/grt.sha256
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/droute.sha256 flow/dsk_top/eco.tcl
 TOP_PART_GDS := build/dsk_part/results/asap7/dsk_part/base/6_final.gds
 TOP_FINAL_INPUTS := $(TOP_STAMPS)/route.sha256 $(TOP_PART_GDS) flow/dsk_top/final_report.tcl
 
@@ -88,8 +89,13 @@ top-cts: top-place
 top-grt: top-cts
 	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_ORFS) do-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb,# DETAILED ROUTE)
 
-top-route: top-grt
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb,# FINISH)
+top-droute: top-grt
+	$(call top_stage,droute,$(TOP_DROUTE_INPUTS),$(TOP_ORFS) do-5_2_route,$(TOP_RESULTS)/5_2_route.odb,# ECO AND FILL)
+
+# The ECO (eco.tcl) runs on the routed database ahead of the fill cells: a change to it
+# leaves detailed routing as it is.
+top-route: top-droute
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_RESULTS)/5_route.odb,# FINISH)
 
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_ORFS) do-finish do-gds,$(TOP_RESULTS)/6_final.gds,# END)

@@ -58,6 +58,10 @@ export TOP_GAP_NORTH = 2.70
 export TOP_CHANNEL_PARTITIONS = 5.40
 export TOP_CHANNEL_MACROS = 10.80
 export TOP_CHANNEL_NOTCH = 10.80
+# Gap between an instance's two SRAMs. Abutted, their pin wires met the other SRAM's
+# blockage (4 spacing violations after detailed routing). 2.16 um keeps both on the row
+# grid (0.27 um) and the M4 track grid (0.048 um).
+export TOP_RAM_GAP = 2.16
 export TOP_DIE_WIDTH = 199.98
 export TOP_CORE_MARGIN = 0.54
 
@@ -67,6 +71,11 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Routability-driven placement never reached its target here (least congestion 1.15 at
+# 0.61 density, cells inflated by 213%), and with the SRAM gaps and the notch keep-out it
+# diverged (GPL-0305) after 25 minutes. Global routing's layer adjustment carries the
+# channels instead (global_route.tcl).
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
@@ -98,7 +107,10 @@ export HOLD_SLACK_MARGIN = 8
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # DETAILED ROUTE
-# The ECO on the routed database runs before the fill cells go in.
+# The platform's settings.
+
+# ECO AND FILL
+# The ECO on the routed database runs before the fill cells go in, as a stage of its own.
 export PRE_FILLCELL_TCL = $(TOP_FLOW_DIR)/eco.tcl
 
 # FINISH

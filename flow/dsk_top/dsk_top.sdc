@@ -125,7 +125,8 @@ set_output_delay {*}$scan -max 4000 $scan_outputs
 set_output_delay {*}$scan -min 0 $scan_outputs
 
 # scan_in feeds u_part0's chains, each in one clock domain (0 to 3 lanes 0 to 3, 4 to 7
-# the core). In func each input is timed on its chain's clock, at 40% of its period.
+# the core). In func each input is timed on its chain's clock, at 40% of its period, the
+# least budget that sign-off accepts.
 if {$mode ne "shift"} {
     for {set chain 0} {$chain < 8} {incr chain} {
         set clock [expr {$chain < 4 ? "lane_clk$chain" : "core_clk"}]
@@ -136,13 +137,43 @@ if {$mode ne "shift"} {
     }
 }
 
+# FLOW: SHIFT'S PORT HOLD
+# In the flow, both clock sets run, and the ports also take shift's earliest times from
+# scan_clk. Repair then sees the hold checks that shift makes at the ports. Only -min is
+# given: shift's setup at the ports has over 4 ns to spare. scan_en, test_mode and scan_out
+# count from scan_clk already. lane_data stays out: its 1,024 pins asked for 3,100 delay
+# cells, and 137 of them found no place in the 1.6 um strip west of the partitions.
+if {$mode eq "flow"} {
+    set shift_only_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_name $port]
+        if {$name ni {scan_en test_mode} && ![string match lane_data* $name]} {
+            lappend shift_only_inputs $port
+        }
+    }
+    set_input_delay {*}$scan -min 0 -add_delay $shift_only_inputs
+    set shift_only_outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_name $port]]} {
+            lappend shift_only_outputs $port
+        }
+    }
+    set_output_delay {*}$scan -min 0 -add_delay $shift_only_outputs
+}
+
 # RESET
 # rst_n is asynchronous: it reaches the reset synchronisers and the partitions' own.
 if {$mode ne "shift"} {
     # Asynchronous reset input, bounded like a crossing.
     set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
+}
+if {$mode eq "func"} {
     # The same input has no hold check.
     set_false_path -hold -from [get_ports rst_n]
+}
+if {$mode eq "flow"} {
+    # No hold check from the functional clocks; shift's hold from scan_clk stays.
+    set_false_path -hold -from [get_ports rst_n] -to [get_clocks {core_clk reg_clk lane_clk*}]
 }
 
 # CROSSINGS

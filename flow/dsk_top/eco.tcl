@@ -1,19 +1,15 @@
 source $::env(TOP_FLOW_DIR)/clock_common.tcl
 
 # ECO ON THE ROUTED TOP
-# Runs before the fill cells, on the routed database. In shift, u_part0 takes its inputs from
-# the top's ports later than scan_clk's mean arrival, from which the ports' budgets count:
-# on the global-route database of 68d5396, hold at FF missed by 60 to 117 ps at its
-# scan_in pins and by 128 ps at its rst_n pin. Delay cells go right in front of those pins.
-# Each is an HB4, 84 ps at SS. The counts stay inside the setup slack that func leaves at
-# SS on that database: rst_n 657 ps, scan_in[0] to [3] over 1,000 ps, scan_in[6] and [7]
-# 208 and 249 ps, scan_in[4] and [5] 127 and 100 ps.
+# Runs before the fill cells, on the routed database: delay cells right in front of named
+# pins of u_part0, each an HB4 (84 ps at SS), then the touched nets are routed again.
+# The flow's constraints carry shift's port hold at every input but lane_data (dsk_top.sdc,
+# flow mode), and the repair after the clock tree covers u_part0's rst_n and scan_in pins
+# (post_cts.tcl), so the list is empty. lane_data's hold in shift is not repaired: its delay
+# cells do not fit beside the partitions. A pin named here
+# must keep its func setup slack at SS above the delay it gets.
 namespace eval top {
-    variable delay_cells {
-        rst_n 4
-        scan_in[0] 4 scan_in[1] 4 scan_in[2] 4 scan_in[3] 4
-        scan_in[4] 1 scan_in[5] 1 scan_in[6] 2 scan_in[7] 2
-    }
+    variable delay_cells {}
 }
 
 # A chain of delay cells in front of one pin of u_part0, each one placed beside the pin
@@ -41,6 +37,10 @@ proc top::delay_partition_input {pin count} {
 
 proc top::shift_hold_eco {} {
     variable delay_cells
+    if {![llength $delay_cells]} {
+        utl::info FLW 954 "eco: no delay cells listed; the routed database stays as it is."
+        return
+    }
     set block [ord::get_db_block]
     global_route -start_incremental
     set touched {}

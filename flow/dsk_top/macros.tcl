@@ -61,8 +61,42 @@ for {set index 0} {$index < 4} {incr index} {
         utl::error FLW 905 "macros: instance $index has no SRAM pair"
     }
     lassign $pair($index) south north
-    place_macro -macro_name [$south getName] -location [list $ram_x [expr {$middle($index) - $ram_height}]] -orientation R0
-    place_macro -macro_name [$north getName] -location [list $ram_x $middle($index)] -orientation R0
+    set south_y [expr {$middle($index) - $ram_height}]
+    set north_y [expr {$middle($index) + $::env(TOP_RAM_GAP)}]
+    place_macro -macro_name [$south getName] -location [list $ram_x $south_y] -orientation R0
+    place_macro -macro_name [$north getName] -location [list $ram_x $north_y] -orientation R0
     $south setPlacementStatus FIRM
     $north setPlacementStatus FIRM
 }
+
+# NOTCH EDGE KEEP-OUT
+# The core stands 0.54 um inside the die. On the notch's wall and floor, detailed routing
+# put M2 and M3 jogs into that margin, within spacing of the die's edge (19 of the 23
+# violations left on the routed top of 767c673). Obstructions on M2 and M3 over the margin
+# keep signal wires inside the core there; pins on the wall and floor use M4 and M5.
+proc notch_keepout {} {
+    set points [[$::block getDieAreaPolygon] getPoints]
+    set xs {}
+    set ys {}
+    for {set index 0} {$index < [$points size]} {incr index} {
+        lappend xs [[$points get $index] getX]
+        lappend ys [[$points get $index] getY]
+    }
+    set xs [lsort -unique -integer $xs]
+    set ys [lsort -unique -integer $ys]
+    if {[llength $xs] != 3 || [llength $ys] != 3} {
+        utl::error FLW 906 "macros: the die is not the L of outline.tcl"
+    }
+    lassign $xs west notch_x east
+    lassign $ys south floor_y north
+    set margin [expr {round($::env(TOP_CORE_MARGIN) * $::dbu)}]
+    foreach name {M2 M3} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        # the wall, from the floor to the north edge
+        odb::dbObstruction_create $::block $layer [expr {$notch_x - $margin}] [expr {$floor_y - $margin}] $notch_x $north
+        # the floor, from the wall to the east edge
+        odb::dbObstruction_create $::block $layer $notch_x [expr {$floor_y - $margin}] $east $floor_y
+    }
+}
+
+notch_keepout

@@ -72,24 +72,24 @@ proc top::attach_scan_clock_mux {} {
 top::attach_scan_clock_mux
 
 # PARTITION SCAN CLOCK PINS
-# Each scan_clk pin gets a buffer in the channel east of its partition, level with the pin,
-# fed from the net of the partition's core_clk pin. The channel's rows take it.
+# Each scan_clk pin joins the net of its partition's core_clk pin, so that in shift the
+# partition's registers see the clock when they do in func, at every corner. The net's wire
+# then runs on round the partition to the scan_clk pin on its south edge. Earlier forms:
+# - a buffer at the partition's south-east corner, fed from that net: repair buffered the
+#   80 um feed, and at FF the scan_clk pins came 60 to 95 ps after the core_clk pins;
+#   lane_data's hold in shift then asked for 2,600 repair buffers;
+# - a buffer fed from the core tree's net whose arrival at SS came closest: the nets near the
+#   root won, with long wires, and hold at FF asked for 5,000 delay cells.
 proc top::attach_partition_scan_clocks {} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-    set dbu [$block getDbUnitsPerMicron]
     foreach name $::top::partition_scan_clocks {
         set partition [$block findInst $name]
         set feed [[$partition findITerm core_clk] getNet]
         if {$feed eq "NULL"} {
             error "$name/core_clk drives no net"
         }
-        set box [$partition getBBox]
-        set x [expr {[$box xMax] + round(2.7 * $dbu)}]
-        set y [expr {[$box yMin] - round(2.16 * $dbu)}]
-        set buffer [clock_buffer $master clkbuf_${name}_scan_clk $feed $x $y]
-        [$partition findITerm scan_clk] connect [[$buffer getFirstOutput] getNet]
-        utl::info FLW 948 "$name/scan_clk on its own buffer, fed from [$feed getName]."
+        [$partition findITerm scan_clk] connect $feed
+        utl::info FLW 948 "$name/scan_clk joins its core_clk pin's net [$feed getName]."
     }
 }
 
@@ -180,10 +180,28 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 top::balance_register_tree
 repair_timing_helper -setup
 
-# On one scan link, the stock hold repair once added 3,000 buffers in 3,400 passes without
-# moving its slack. Its passes are capped; the endpoints it leaves get delay cells of their
-# own, right at the pin, from top::mend_hold.
-repair_timing_helper -hold -max_passes 300
+# rst_n's buffered wire runs the whole column. Delayed near its root for u_part0's hold in
+# shift, it broke its 800 ps bound into u_part3 by 90 ps. The stock repair leaves it alone;
+# top::mend_hold then puts u_part0's delay right at the pin.
+proc top::reset_wire_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set front [list [[$block findBTerm rst_n] getNet]]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            # the wire's buffers pass it on; any other cell ends it
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend front [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
 
 # Endpoints that miss hold at the fast corner, with the flow's margin
 proc top::hold_misses {margin} {
@@ -217,30 +235,57 @@ proc top::delay_cell_for {pin} {
     return ""
 }
 
-# A delay cell in front of each missing register input, where setup leaves room for it. A pin
-# that still misses after a round gets one more, up to the round limit. Once, repair put four
-# HB4 on one D pin for a hold miss in shift and broke setup in func by 220 ps.
-proc top::mend_hold {margin rounds} {
+# Where a delay cell for a missing pin goes, in dbu: beside a register, or beside a
+# partition's input pin on the partition's edge. "" for any other pin.
+proc top::mend_location {block name} {
+    if {![regexp {^(.*)/([^/]+)$} $name -> owner pin_name]} {
+        return ""
+    }
+    # The database keeps a bus bit's brackets escaped in the flattened name; STA does not
+    set inst [$block findInst $owner]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $owner]]
+    }
+    if {$inst eq "NULL"} {
+        error "hold: no instance $owner in the database"
+    }
+    if {[[$inst getMaster] getName] eq "dsk_part"} {
+        lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+        if {!$found} {
+            error "hold: $name has no pin shape"
+        }
+        return [list $x $y]
+    }
+    if {$pin_name in {D SI}} {
+        return [centre $inst]
+    }
+    return ""
+}
+
+# A delay cell in front of each missing register input or partition input, where setup
+# leaves room for it. A pin that still misses after a round gets one more, up to the round
+# limit. Once, repair put four HB4 on one D pin for a hold miss in shift and broke setup in
+# func by 220 ps. The stock repair's capped passes leave partition inputs too: in shift, the
+# 1,024 lane_data pins and u_part0's scan_in pins count from scan_clk's mean arrival.
+proc top::mend_hold {margin rounds {pattern *}} {
     set block [ord::get_db_block]
     set added 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        set misses [hold_misses $margin]
+        set misses {}
+        foreach pin [hold_misses $margin] {
+            if {[string match $pattern [get_full_name $pin]]} {
+                lappend misses $pin
+            }
+        }
         if {![llength $misses]} {
             break
         }
         foreach pin $misses {
             set name [get_full_name $pin]
-            if {![regexp {^(.*)/(D|SI)$} $name -> flop]} {
-                utl::warn FLW 943 "hold: $name is not a register input; left to the next stage"
+            set location [mend_location $block $name]
+            if {$location eq ""} {
+                utl::warn FLW 943 "hold: $name is neither a register nor a partition input; left to the next stage"
                 continue
-            }
-            # The database keeps a bus bit's brackets escaped in the flattened name; STA does not
-            set inst [$block findInst $flop]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $flop]]
-            }
-            if {$inst eq "NULL"} {
-                error "hold: no instance $flop in the database"
             }
             set cell [delay_cell_for $pin]
             if {$cell eq ""} {
@@ -248,7 +293,7 @@ proc top::mend_hold {margin rounds} {
                 continue
             }
             set dbu [$block getDbUnitsPerMicron]
-            lassign [centre $inst] x y
+            lassign $location x y
             insert_buffer -buffer_cell $cell -load_pins [list $pin] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name hold_mend_${round}_$added -net_name hold_mend_net_${round}_$added
@@ -256,10 +301,27 @@ proc top::mend_hold {margin rounds} {
         }
         estimate_parasitics -placement
     }
-    utl::info FLW 944 "hold: $added delay cells put in front of register inputs."
+    utl::info FLW 944 "hold: $added delay cells put in front of register and partition inputs ($pattern)."
 }
 
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
+
+# The partitions' rst_n pins first, so that the stock repair spends no pass on them.
+top::mend_hold $hold_margin 4 u_part*/rst_n
+
+# On one scan link, the stock hold repair once added 3,000 buffers in 3,400 passes without
+# moving its slack. Its passes are capped; the endpoints it leaves get delay cells of their
+# own, right at the pin, from top::mend_hold.
+set reset_wire [top::reset_wire_nets]
+foreach net $reset_wire {
+    $net setDoNotTouch 1
+}
+repair_timing_helper -hold -max_passes 300
+foreach net $reset_wire {
+    $net setDoNotTouch 0
+}
+utl::info FLW 955 "hold: rst_n's wire of [llength $reset_wire] nets kept from the stock repair."
+
 top::mend_hold $hold_margin 4
 detailed_placement
 check_placement -verbose
