@@ -107,7 +107,9 @@ export HOLD_SLACK_MARGIN = 8
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # DETAILED ROUTE
-# The platform's settings.
+# The ECO stage after it mends what detailed routing leaves. Left at the platform's 64, a
+# run stuck at 23 violations took 6 minutes a pass from the fifth on.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # ECO AND FILL
 # The ECO on the routed database runs before the fill cells go in, as a stage of its own.

@@ -40,6 +40,9 @@ proc put_pin {name layer edge along} {
     global tracks pin_length west notch_x south floor_y
     lassign [dict get $tracks $layer] offset pitch width
     set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    if {$edge eq "wall"} {
+        set along [clear_of_ground_rails $along $pitch]
+    }
     switch $edge {
         west { set location [list [expr {$west + $pin_length / 2}] $along] }
         wall { set location [list [expr {$notch_x - $pin_length / 2}] $along] }
@@ -48,6 +51,29 @@ proc put_pin {name layer edge along} {
     }
     set size [expr {$edge in {west wall} ? [list $pin_length $width] : [list $width $pin_length]}]
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+}
+
+# The grid's last M5 straps stand at the notch's wall, with a via stack on every VSS rail.
+# Their M4 pads sat on the tracks of 23 wall pins, and detailed routing left those pins
+# shorted or within spacing of VSS (top of commit ca4a696). A wall pin keeps two M4 tracks
+# from each VSS rail: the rails lie every 0.54 um from the core's south edge.
+proc clear_of_ground_rails {y pitch} {
+    set period [expr {2 * 0.270}]
+    set first_rail $::env(TOP_CORE_MARGIN)
+    set clearance [expr {2 * $pitch}]
+    for {set step 0} {$step <= 6} {incr step} {
+        foreach sign {1 -1} {
+            set candidate [expr {$y + $sign * $step * $pitch}]
+            set phase [expr {fmod($candidate - $first_rail, $period)}]
+            if {$phase < 0} {
+                set phase [expr {$phase + $period}]
+            }
+            if {min($phase, $period - $phase) >= $clearance - 1e-6} {
+                return $candidate
+            }
+        }
+    }
+    utl::error FLW 916 "pins: no M4 track near y = $y um clears the VSS rails"
 }
 
 # even spread along one edge
