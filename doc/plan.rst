@@ -306,7 +306,8 @@ northeast notch.
   register block and the output registers of ``fec0`` and ``fec1``.
 - ``fec2`` and ``fec3`` leave on the notch's west wall beside their macros, ``fec0`` and
   ``fec1`` on its floor. Each output has 131 pins, spread over its SRAM pair's height on
-  M4 on the wall, or over half the floor on M5.
+  M4 on the wall, or over half the floor on M5. A wall pin keeps two M4 tracks from every VSS
+  rail row, where the grid's last M5 straps have their via stacks.
 - The 1,040 lane pins sit on the west edge, each lane's pins in front of its band. The
   register port, clocks, reset and scan pins (105 in all) sit on the south edge.
 - The top routes to M7. The core stands 0.54 um inside the die; on the notch's wall and

@@ -107,6 +107,17 @@ estimated from placement. Area is the standard-cell area without macros.
      - not routed
      - see record
      - `Top through global routing <top-grt-1.rst>`_
+   * - top-route-1
+     - ca4a696
+     - dsk_top
+     - detailed route, 8 passes, stopped at 23 violations
+     - -87.9 at u_part3/rst_n, else +35.8 (estimated wires, after global routing)
+     - not summed
+     - +7.5 func; -148 shift
+     - 0
+     - 23
+     - see record
+     - `Top from floorplan to detailed routing <top-route-1.rst>`_
 
 Bench runs that changed the design:
 
