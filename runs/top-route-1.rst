@@ -87,6 +87,20 @@ and hold at FF (development run):
           scan_in into u_part0 -83 ps; every other endpoint passes
    cells  25,473 logic cells (ceiling 28,000), SLVT 8.5%
 
+``make scan-flush-top``, with the netlist written from this database (fill and tap cells
+left out) and the routed partition's netlist in all four instances:
+
+.. code-block:: text
+
+   chain  length inverted  compared mismatches unknown
+     0-3    2275        1      2283          0       0
+       4    1607        1      2951          0       0
+       5    1607        1      2951          0       0
+       6    1567        1      2991          0       0
+       7    1642        0      2916          0       0
+   scan flops in no traced chain: 0
+   SCAN FLUSH PASS
+
 The shift misses are the open ``lane_data`` and ``scan_in`` items above. ``u_part0``'s
 ``core_clk`` net is the one with the long-wire buffer, so its partition is clocked latest in
 shift.
@@ -115,6 +129,23 @@ Fix (commit 7d5aaf1):
 - ``pins.tcl`` keeps every wall pin two M4 tracks (0.096 um) from each VSS rail row. On the
   new floorplan the least gap from a wall pin to such a pad is 72 nm, over all 262 wall pins.
 - ``config.mk`` stops detailed routing after 12 passes; the ECO stage then mends the rest.
+
+Global routing with the fix
+---------------------------
+
+``make top-grt`` at commit 7d5aaf1 rebuilt the top from its floorplan with the new wall pins.
+Its database is the latest of the top; detailed routing of it has not run.
+
+.. code-block:: text
+
+   global route  0 overflow; 442 hold buffers; 25,783 logic cells, SLVT 8.4%
+   func          setup -30.5 ps at u_part3/rst_n (800 ps bound; the ECO removes the port
+                 buffers behind it), -11.9 ps at u_reg_file.local_value[0]; hold +5.8 ps
+   shift         hold: lane_data into u_part0 -91 to -97 ps; scan_in into u_part0 -14 ps;
+                 fec outputs -2 to -13 ps; lane_data into u_part1 to u_part3 passes
+
+Timing figures are from a development run with wires estimated from placement, 5% OCV,
+setup at SS and hold at FF.
 
 Next
 ----

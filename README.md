@@ -19,7 +19,7 @@ The documents are in `doc/`: the specification (`spec.rst`), the interface (`int
 
 The design is not signed off as a whole.
 The partition `dsk_part` is signed off: the whole `signoff run signoff/dsk_part.toml` on the routed partition of commit 5befc77 gave SIGNOFF PASS (29 checks passed, 5 not applicable), recorded in `runs/signoff.csv`.
-The top `dsk_top` reached detailed routing (`runs/top-route-1.rst`, commit ca4a696): global routing had 0 overflow, and detailed routing stayed at 23 violations between wall pins and the power grid. Their fix (commit 7d5aaf1) has not been routed yet, so the top has no GDS and no `signoff run`.
+The top `dsk_top` reached detailed routing (`runs/top-route-1.rst`, commit ca4a696): global routing had 0 overflow, and detailed routing stayed at 23 violations between wall pins and the power grid. With their fix (commit 7d5aaf1) the top is globally routed again, with 0 overflow; it has no detailed routing, GDS or `signoff run` yet.
 
 The RTL is frozen from commit fa65f03 on; its last change is in commit edc96ef. A later RTL change needs a reason from a report, a review or a failing test. The last change, the partitions' `scan_clk` pins on the top's core tree, came from the top's clock-tree runs (`runs/top-cts-1.rst`).
 
@@ -36,22 +36,22 @@ Closed:
 Open:
 
 - the top's detailed routing with the wall-pin fix of commit 7d5aaf1, then its ECO, fill, GDS and whole `signoff run`; flat timing with the top's SPEF; the IR sum from sign-off;
-- shift-mode hold at the top's `lane_data` inputs into the partitions (wires estimated from placement, globally routed top of run top-route-1): into `u_part0` -143 to -148 ps, into the other partitions -17 to -26 ps. The flow leaves `lane_data` out of its shift budgets: with it in, repair asked for 3,100 delay cells and 137 found no place west of the partitions. `u_part0`'s `scan_clk` pin hangs on a `core_clk` net that a long-wire buffer drives, 100 um from the pin;
-- shift-mode hold at `u_part0`'s `scan_in` pins, -83 ps at `scan_in[4]`, `[5]` and `[7]`, where func's setup (40% of the period, the least budget that sign-off accepts) leaves no room for delay;
+- shift-mode hold at the top's `lane_data` inputs into `u_part0`: -91 to -97 ps on the globally routed top of commit 7d5aaf1 (wires estimated from placement; -143 to -148 ps at ca4a696, where the other partitions missed by up to 26 ps too). The flow leaves `lane_data` out of its shift budgets: with it in, repair asked for 3,100 delay cells and 137 found no place west of the partitions. A partition's `scan_clk` pin lies 100 um of wire from its `core_clk` pin, and `u_part0`'s `core_clk` net is driven by a long-wire buffer;
+- shift-mode hold at `u_part0`'s `scan_in` pins: -83 ps at ca4a696 and -14 ps at 7d5aaf1, where func's setup (40% of the period, the least budget that sign-off accepts) leaves no room for delay at `scan_in[4]`, `[5]` and `[7]`; and at the `fec` outputs, -2 to -13 ps at 7d5aaf1;
 - the core clock across levels: measured only with wires estimated from placement (see the table);
 - partition utilization is 48.3% after routing, against 48%;
-- the top has 25,473 logic cells against its 14,000 estimate (ceiling 28,000), and all levels about 131,600 against about 114,000.
+- the top has 25,783 logic cells against its 14,000 estimate (ceiling 28,000), and all levels about 131,900 against about 114,000.
 
 The table gives each figure with the commit and run that made it.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition cells | estimate 25,000 (ceiling 50,000) | 26,398 synthesized, N_CMP 32 | `make part-synth`, commit 0d9aaab, run part-synth-ncmp |
-| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized, 25,473 after global routing | `make top-route`, commit ca4a696, run top-route-1 |
-| SLVT share | at most 28% | partition 0%, top 8.5%, all levels 1.6% | run top-route-1, after global routing |
+| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized, 25,783 after global routing | `make top-grt`, commit 7d5aaf1, run top-route-1 |
+| SLVT share | at most 28% | partition 0%, top 8.4%, all levels 1.6% | commit 7d5aaf1, after global routing (run top-route-1) |
 | Partition utilization | 48% | 48.3% routed (die 63.18 x 153.36 um) | `make part-route-reports`, commit 5befc77 |
 | Top channels | at most 12 um | 5.42 um between partitions, 10.80 um partition to SRAM, 10.81 um SRAM to notch | run top-grt-1 |
-| Setup and hold, top, after global routing | not negative | func setup -87.9 ps at `u_part3/rst_n` (+60 ps after the ECO's edits, tried on that database), else +35.8 ps; hold +7.5 ps; shift hold -148 ps at `lane_data` into `u_part0`, -83 ps at `scan_in` (wires estimated from placement) | run top-route-1 |
+| Setup and hold, top, after global routing | not negative | func setup -30.5 ps at `u_part3/rst_n` (the ECO removes the port buffers behind it; +60 ps on the database of ca4a696), -11.9 ps at `core_clk`; hold +5.8 ps; shift hold -97 ps at `lane_data` into `u_part0` (wires estimated from placement) | commit 7d5aaf1, run top-route-1 |
 | Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | top flops 473 to 661 ps, partitions' registers about 467 to 629 ps at SS, early to late with OCV, wires estimated | run top-grt-1 |
 | Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 22 to 36 ps, 85 to 149 ps (SS to FF) inside the partition; the top's share is not measured with parasitics | `scripts/clock_report.tcl`, commit 5befc77 |
 | Throughput, partition | at least 111.7 Gb/s | 111.87 Gb/s | signoff bench, commit 243a06d |
@@ -65,7 +65,7 @@ The table gives each figure with the commit and run that made it.
 | Partition setup and hold, signed off | not negative, both modes, SS/TT/FF | setup +165 ps, hold +4 ps | signoff, commit 5befc77 |
 | Static IR drop | partition 1%, top 2%, sum 3% | partition 0.95% (signoff); top 1.51% (own estimate, not signoff); sum 2.46% | signoff `ir`, commit 5befc77; run top-grt-1 |
 | Partition DRC, LVS | clean | clean | signoff, commit 5befc77 |
-| Scan chains | every chain shifts | partition: 8 chains, 0 mismatches; top: 8 chains of 1,563 to 2,275 flops through all four partitions, 0 mismatches | `make scan-flush-part`, commit 767c673; `make scan-flush-top` on the globally routed top of run top-grt-1 |
+| Scan chains | every chain shifts | partition: 8 chains, 0 mismatches; top: 8 chains of 1,567 to 2,275 flops through all four partitions, 0 mismatches | `make scan-flush-part`, commit 767c673; `make scan-flush-top` on the netlist of the globally routed top of run top-route-1 |
 | Top detailed routing | 0 violations | 23 after 8 passes, all wall pins against VSS via pads; fixed in the floorplan, not yet routed | run top-route-1, commit ca4a696 |
 | Top DRC, LVS, sign-off | clean, SIGNOFF PASS | not built | |
 
