@@ -134,7 +134,8 @@ Global routing with the fix
 ---------------------------
 
 ``make top-grt`` at commit 7d5aaf1 rebuilt the top from its floorplan with the new wall pins.
-Its database is the latest of the top; detailed routing of it has not run.
+Its database is the latest of the top; detailed routing of it has not run. Its picture is
+``runs/dsk_top/route1-grt.png`` (cells and macros, no wiring).
 
 .. code-block:: text
 

@@ -9,7 +9,7 @@ The design has two levels:
 - `dsk_part`, the instance partition, hardened once and placed four times. It holds four lane front-ends, four two-clock 128x64 lane buffers and the core-side deskew.
 - `dsk_top`, the top, an L with the FEC decoder in its notch. It holds the four partitions, eight 64x256 instance buffers, framing, overhead capture and the register block.
 
-![dsk_top after global routing, run top-route-1 (commit ca4a696)](runs/dsk_top/route1-grt.png)
+![dsk_top after global routing, commit 7d5aaf1 (run top-route-1)](runs/dsk_top/route1-grt.png)
 
 The routed partition is in `runs/dsk_part/final.png`.
 
