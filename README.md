@@ -30,12 +30,12 @@ Closed:
 - both benches, the latency probe, the reference model, the four-state check and the scan flush of the routed partition;
 - two-mode constraints of both levels, which pass `signoff run --early` (the top's in CI, on its global placement);
 - the partition from RTL to GDS, its views (LEF, Liberty at SS, TT and FF, one corner a session) and its sign-off;
-- the top's flow through the clock tree and global routing, with 0 overflow, and its ECO stage after detailed routing;
+- the top's flow through the clock tree and global routing, with 0 overflow;
 - the top's floorplan faults found by detailed routing: the notch's margin and the SRAM pairs' abutment (run top-grt-1), and the wall pins on the grid's via stacks (run top-route-1), each fixed in the floorplan scripts.
 
 Open:
 
-- the top's detailed routing with the wall-pin fix of commit 7d5aaf1, then its ECO, fill, GDS and whole `signoff run`; flat timing with the top's SPEF; the IR sum from sign-off;
+- the top's detailed routing with the wall-pin fix of commit 7d5aaf1, then its ECO, fill, GDS and whole `signoff run`; flat timing with the top's SPEF; the IR sum from sign-off. The ECO stage (`flow/dsk_top/eco.tcl`) has run its edits on a globally routed database only, without its routing;
 - shift-mode hold at the top's `lane_data` inputs into `u_part0`: -91 to -97 ps on the globally routed top of commit 7d5aaf1 (wires estimated from placement; -143 to -148 ps at ca4a696, where the other partitions missed by up to 26 ps too). The flow leaves `lane_data` out of its shift budgets: with it in, repair asked for 3,100 delay cells and 137 found no place west of the partitions. A partition's `scan_clk` pin lies 100 um of wire from its `core_clk` pin, and `u_part0`'s `core_clk` net is driven by a long-wire buffer;
 - shift-mode hold at `u_part0`'s `scan_in` pins: -83 ps at ca4a696 and -14 ps at 7d5aaf1, where func's setup (40% of the period, the least budget that sign-off accepts) leaves no room for delay at `scan_in[4]`, `[5]` and `[7]`; and at the `fec` outputs, -2 to -13 ps at 7d5aaf1;
 - the core clock across levels: measured only with wires estimated from placement (see the table);
