@@ -276,10 +276,13 @@ The partition is about 55 x 138 um (2.5:1), 7,590 um2, at 48% utilization.
   pin (0.128 um), which is 16.9 um of edge. M4 would need 6.3 um at one track a pin, but the
   gaps between the lane buffers add up to 3.6 um. M5 runs north-south and cannot carry an
   east pin.
-- ``core_clk``, ``cfg_*`` and ``sts_*`` join the same east span, with free tracks either
-  side of the clock. That makes 204 pins and about 26 um, still within the 67 um of lane
-  buffers 1 and 2.
-- Reset and test control and the chain inputs sit on the south edge over the core strip,
+- ``core_clk``, ``scan_clk``, ``cfg_*`` and ``sts_*`` join the same east span, with free
+  tracks either side of each clock. That makes 205 pins and about 26 um, still within the
+  67 um of lane buffers 1 and 2.
+- ``scan_clk`` stands two free tracks from ``core_clk``. The top joins both pins to one net
+  of its core tree; on the south edge, that net ran 100 um round the partition, and the
+  partition was clocked up to 112 ps late in shift at FF (wires estimated from placement).
+- Reset, test control other than ``scan_clk`` and the chain inputs sit on the south edge over the core strip,
   and the chain outputs on the north edge. The top then passes each chain straight up the
   stack.
 - The partition routes to M6.

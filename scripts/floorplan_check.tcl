@@ -200,10 +200,10 @@ proc check::pin_rule {name} {
     if {[regexp {^lane_(data|clk)([0-3])} $name -> kind lane]} {
         return [list west M4 $lane]
     }
-    if {[regexp {^(dsk_|cfg_|sts_|core_clk$)} $name]} {
+    if {[regexp {^(dsk_|cfg_|sts_|core_clk$|scan_clk$)} $name]} {
         return [list east M6 ""]
     }
-    if {[regexp {^(rst_n|scan_clk|test_mode|scan_en|scan_in)} $name]} {
+    if {[regexp {^(rst_n|test_mode|scan_en|scan_in)} $name]} {
         return [list south M5 ""]
     }
     if {[regexp {^scan_out} $name]} {

@@ -8,6 +8,7 @@ source $::env(DSK_PART_DIR)/common.tcl
 # ports and macros count for nothing, and the test repeats until no cell joins, so that a
 # buffer tree inside a band joins from its leaves up. A cell that repair put outside the band,
 # such as beside a scan port on the far edge or a lane buffer's pins, stays where it is.
+# A cell that serves several bands joins the one that it stands in, if it serves that one.
 proc dsk::unfenced {inst} {
     return [expr {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && ![$inst isFixed]}]
 }
@@ -75,7 +76,22 @@ proc dsk::adopt_band_cells {} {
         }
         set candidates $waiting
     }
-    utl::info FLW 909 "$adopted new cells joined their lane band; [llength $candidates] inside a band stay out of it."
+    # A cell that serves several bands, such as a buffer of test_mode's net to the four lane
+    # clock muxes, joins the band that it stands in when it serves that band too. Left
+    # unfenced deep inside a band, it has no free site within the legaliser's reach: the
+    # nearest lies past the band's east edge, 32 um away (DPL-0036 on such a buffer).
+    set shared 0
+    set outside {}
+    foreach candidate $candidates {
+        lassign $candidate inst band
+        if {[$band getName] in [neighbour_fences $inst]} {
+            $band addInst $inst
+            incr shared
+        } else {
+            lappend outside $candidate
+        }
+    }
+    utl::info FLW 909 "$adopted new cells joined their lane band; $shared that serve several bands joined the band they stand in; [llength $outside] inside a band stay out of it."
 }
 
 # Every legalisation of the stage adopts first. The stock steps legalise right after

@@ -74,12 +74,13 @@ foreach lane $dsk::lanes {
     dsk::place_edge_pins $names west M4 4 [expr {($band_y0 + $band_y1) / 2}]
 }
 
-# EAST: the output column, the top's hold and the core clock at mid-height over lane buffers
-# 1 and 2, M6, two tracks a pin. No power strap crosses this span on M6. Two free places
-# each side keep the clock apart from the data.
+# EAST: the output column, the top's hold and the two core-side clocks at mid-height over
+# lane buffers 1 and 2, M6, two tracks a pin. No power strap crosses this span on M6. Two
+# free places each side keep the clocks apart from the data. scan_clk stands beside core_clk:
+# the top joins both pins to one net, which then needs no wire round the partition.
 set east [concat \
     [dsk::bus dsk_data 128] dsk_valid dsk_sof dsk_last dsk_hold \
-    {{} {}} core_clk {{} {}} \
+    {{} {}} core_clk {{} {}} scan_clk {{} {}} \
     [dsk::port_bits cfg_window*] cfg_clear [dsk::port_bits sts_*]]
 lassign [dsk::core_box] core_x0 core_y0 core_x1 core_y1
 dsk::place_edge_pins $east east M6 2 [expr {($core_y0 + $core_y1) / 2}]
@@ -88,7 +89,7 @@ dsk::place_edge_pins $east east M6 2 [expr {($core_y0 + $core_y1) / 2}]
 # tracks a pin. Each chain enters at the south and leaves at the north, so the top passes it
 # straight up through the stacked partitions.
 set south_centre [expr {$core_x0 + 0.65 * ($core_x1 - $core_x0)}]
-dsk::place_edge_pins [concat rst_n scan_clk test_mode scan_en [dsk::bus scan_in 8]] south M5 4 $south_centre
+dsk::place_edge_pins [concat rst_n test_mode scan_en [dsk::bus scan_in 8]] south M5 4 $south_centre
 dsk::place_edge_pins [dsk::bus scan_out 8] north M5 4 $south_centre
 
 dsk::check_all_placed

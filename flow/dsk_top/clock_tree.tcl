@@ -59,10 +59,10 @@ proc top::upsize_clock_muxes {} {
 }
 
 # PARTITION SCAN CLOCK PINS
-# Each partition's scan_clk pin hangs on the core tree beside its core_clk pin. The pins sit
-# on the partitions' south edges, and a macro tree over them put its branch points over the
+# Each partition's scan_clk pin hangs on the core tree beside its core_clk pin. With the
+# pins on the partitions' south edges, a macro tree over them put its branch points over the
 # partitions, where they could not be legalised. They leave the tree here, and post_cts.tcl
-# feeds each from its partition's core_clk net.
+# feeds each from its partition's core_clk net, whose pin stands beside it.
 proc top::detach_partition_scan_clocks {} {
     set ::top::partition_scan_clocks {}
     foreach inst [instances_of dsk_part] {

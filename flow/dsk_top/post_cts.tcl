@@ -73,8 +73,10 @@ top::attach_scan_clock_mux
 
 # PARTITION SCAN CLOCK PINS
 # Each scan_clk pin joins the net of its partition's core_clk pin, so that in shift the
-# partition's registers see the clock when they do in func, at every corner. The net's wire
-# then runs on round the partition to the scan_clk pin on its south edge. Earlier forms:
+# partition's registers see the clock when they do in func, at every corner. The two pins
+# stand two tracks apart on the partition's east edge. With the scan_clk pin on the south
+# edge, the net's wire ran 100 um round the partition, and u_part0's lane_data missed hold
+# in shift by up to 97 ps (globally routed top of commit 7d5aaf1). Earlier forms:
 # - a buffer at the partition's south-east corner, fed from that net: repair buffered the
 #   80 um feed, and at FF the scan_clk pins came 60 to 95 ps after the core_clk pins;
 #   lane_data's hold in shift then asked for 2,600 repair buffers;
@@ -265,8 +267,8 @@ proc top::mend_location {block name} {
 # A delay cell in front of each missing register input or partition input, where setup
 # leaves room for it. A pin that still misses after a round gets one more, up to the round
 # limit. Once, repair put four HB4 on one D pin for a hold miss in shift and broke setup in
-# func by 220 ps. The stock repair's capped passes leave partition inputs too: in shift, the
-# 1,024 lane_data pins and u_part0's scan_in pins count from scan_clk's mean arrival.
+# func by 220 ps. The stock repair's capped passes leave partition inputs too: in shift,
+# u_part0's scan_in pins count from scan_clk's mean arrival.
 proc top::mend_hold {margin rounds {pattern *}} {
     set block [ord::get_db_block]
     set added 0
