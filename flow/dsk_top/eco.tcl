@@ -345,9 +345,11 @@ proc top::place_new_cells {} {
 proc top::routed_eco {} {
     variable delay_cells
     set block [ord::get_db_block]
-    # extracted before any edit, while every wire still matches its net
-    read_routed_parasitics
+    # The incremental router starts first: started after the extraction, it stopped with
+    # GRT-0703 (no segment at a pin position). The extraction comes before any edit, while
+    # every wire still matches its net.
     global_route -start_incremental
+    read_routed_parasitics
     set touched [remove_reset_port_buffers]
     foreach {patterns cell count} $delay_cells {
         lappend touched {*}[delay_loads $patterns $cell $count]
