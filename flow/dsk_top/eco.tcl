@@ -342,12 +342,25 @@ proc top::place_new_cells {} {
     }
 }
 
+# GLOBAL ROUTES
+# The routed database keeps no global routes: an edit under global_route -start_incremental
+# stopped with GRT-0703 (no segment at a pin position). Global routing runs again first,
+# with the flow's layers and adjustments, so that the incremental router has a route for
+# every net. The detailed wires of untouched nets stay as they are.
+proc top::route_globally_again {} {
+    if {![info exists ::env(FASTROUTE_TCL)] || ![file isfile $::env(FASTROUTE_TCL)]} {
+        error "eco: no global routing settings (FASTROUTE_TCL)"
+    }
+    source $::env(FASTROUTE_TCL)
+    source $::env(TOP_FLOW_DIR)/global_route.tcl
+    global_route
+}
+
 proc top::routed_eco {} {
     variable delay_cells
     set block [ord::get_db_block]
-    # The incremental router starts first: started after the extraction, it stopped with
-    # GRT-0703 (no segment at a pin position). The extraction comes before any edit, while
-    # every wire still matches its net.
+    # The extraction comes before any edit, while every wire still matches its net.
+    route_globally_again
     global_route -start_incremental
     read_routed_parasitics
     set touched [remove_reset_port_buffers]
