@@ -8,12 +8,15 @@ source $::env(TOP_FLOW_DIR)/clock_common.tcl
 #   u_part3 then missed by 88 ps in func (globally routed database of commit ebec9bb, wires
 #   estimated from placement). Without them it had +60 ps there.
 # - delay cells right in front of named load pins, placed beside the first load. The reset
-#   synchroniser of reg_clk gets one HB4 (84 ps at SS) for that hold in shift; without the
-#   port buffers it missed by 2 ps. Its func bound into those pins then has about 150 ps.
+#   synchroniser of reg_clk gets three HB4 for that hold in shift. In dry runs on the routed
+#   top of commit 7d5aaf1, with parasitics extracted before the edits, removal at SS missed
+#   by 75 ps with one and by 22 ps with two: the second added 53 ps. The func bound into
+#   those pins (800 ps) had about 150 ps with one (globally routed database, wires
+#   estimated).
 # - setup by sizing alone, with 10 ps of margin, from parasitics extracted on the routed
 #   database. Extracted, the routed top of commit 7d5aaf1 missed setup in func by up to
 #   33 ps, from u_part3's sts_offset outputs into u_reg_file.local_value.
-# - hold by delay cells in front of each endpoint that misses at the fast corner under the
+# - hold by delay cells in front of each endpoint that misses at either corner under the
 #   flow's constraints: output ports (at their port buffer), partition inputs (at the
 #   partition's pin) and register inputs. The flow's constraints passed the fec outputs
 #   that shift missed: those have the fixed list above.
@@ -24,7 +27,7 @@ source $::env(TOP_FLOW_DIR)/clock_common.tcl
 namespace eval top {
     # {load pin patterns} delay cell count
     variable delay_cells {
-        {u_reg_reset_sync.stage1*/RESETN u_reg_reset_sync.stage2*/RESETN} HB4xp67_ASAP7_75t_L 1
+        {u_reg_reset_sync.stage1*/RESETN u_reg_reset_sync.stage2*/RESETN} HB4xp67_ASAP7_75t_L 3
     }
     # {output ports} delay cell count: a chain for each port, in front of its output
     # buffer. The fec outputs below had under 3 ps of hold in shift at FF, extracted
@@ -55,7 +58,7 @@ namespace eval top {
             {fec3_data[74]} {fec3_data[76]} {fec3_data[81]}
         } HB4xp67_ASAP7_75t_L 1
     }
-    # Hold slack that each endpoint keeps at the fast corner, ps, and the rounds of delay
+    # Hold slack that each endpoint keeps at either corner, ps, and the rounds of delay
     # cells that it may take
     variable hold_margin 3.0
     variable hold_rounds 3
@@ -222,12 +225,17 @@ proc top::size_for_setup {} {
 }
 
 # HOLD BY DELAY CELLS
-# Endpoints that miss hold at the fast corner by the margin
+# Endpoints that miss hold by the margin, at the slow or the fast corner
 proc top::eco_hold_misses {margin} {
     set misses {}
-    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
-            -group_path_count 10000 -endpoint_path_count 1] {
-        lappend misses [get_property $path endpoint]
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                -group_path_count 10000 -endpoint_path_count 1] {
+            set endpoint [get_property $path endpoint]
+            if {$endpoint ni $misses} {
+                lappend misses $endpoint
+            }
+        }
     }
     return $misses
 }
@@ -343,11 +351,11 @@ proc top::place_new_cells {} {
 }
 
 # GLOBAL ROUTES
-# The routed database keeps no global routes: an edit under global_route -start_incremental
-# stopped with GRT-0703 (no segment at a pin position). Global routing runs again first,
-# with the flow's layers and adjustments, so that the incremental router has a route for
-# every net. The detailed wires of untouched nets stay as they are.
-proc top::route_globally_again {} {
+# The routed database keeps no global routes, and global routing takes a net with wires as
+# routed. An edit under global_route -start_incremental then stopped with GRT-0703 (no
+# segment at a pin position). So the ECO edits first, takes the wires off every touched net,
+# and routes globally: only those nets, with the flow's layers and adjustments.
+proc top::route_touched_nets {} {
     if {![info exists ::env(FASTROUTE_TCL)] || ![file isfile $::env(FASTROUTE_TCL)]} {
         error "eco: no global routing settings (FASTROUTE_TCL)"
     }
@@ -358,16 +366,14 @@ proc top::route_globally_again {} {
 
 proc top::routed_eco {} {
     variable delay_cells
+    variable delay_outputs
     set block [ord::get_db_block]
     # The extraction comes before any edit, while every wire still matches its net.
-    route_globally_again
-    global_route -start_incremental
     read_routed_parasitics
     set touched [remove_reset_port_buffers]
     foreach {patterns cell count} $delay_cells {
         lappend touched {*}[delay_loads $patterns $cell $count]
     }
-    variable delay_outputs
     foreach {ports cell count} $delay_outputs {
         lappend touched {*}[delay_outputs $ports $cell $count]
     }
@@ -375,7 +381,6 @@ proc top::routed_eco {} {
     lappend touched {*}[mend_routed_hold HB4xp67_ASAP7_75t_L]
     if {![llength $touched]} {
         utl::info FLW 954 "eco: nothing to change; the routed database stays as it is."
-        global_route -end_incremental
         return
     }
     place_new_cells
@@ -389,7 +394,7 @@ proc top::routed_eco {} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental
+    route_touched_nets
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
     utl::info FLW 953 "eco: [llength [lsort -unique $touched]] nets routed again."
 }
