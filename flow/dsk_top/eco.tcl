@@ -25,6 +25,12 @@ source $::env(TOP_FLOW_DIR)/clock_common.tcl
 #   the partition's scan_clk pin beside its core_clk pin is the fix in hand.
 # Unchanged cells stay where they are; the touched nets are routed again.
 namespace eval top {
+    # The ECO's routing is not solved, so the stage makes no edit. On the routed top of
+    # commit 7d5aaf1, an edit under global_route -start_incremental stopped with GRT-0703:
+    # the routed database keeps no global routes. With the touched nets' wires taken off and
+    # a plain global_route after the edits, detailed routing then read 563,092 violations at
+    # 20% of its first pass. The record top-route-2 gives the dry runs' figures.
+    variable enabled 0
     # {load pin patterns} delay cell count
     variable delay_cells {
         {u_reg_reset_sync.stage1*/RESETN u_reg_reset_sync.stage2*/RESETN} HB4xp67_ASAP7_75t_L 3
@@ -365,8 +371,13 @@ proc top::route_touched_nets {} {
 }
 
 proc top::routed_eco {} {
+    variable enabled
     variable delay_cells
     variable delay_outputs
+    if {!$enabled} {
+        utl::warn FLW 964 "eco: switched off; the routed database stays as it is."
+        return
+    }
     set block [ord::get_db_block]
     # The extraction comes before any edit, while every wire still matches its net.
     read_routed_parasitics
