@@ -49,40 +49,133 @@ proc top::chain_flops {head_net} {
     return $flops
 }
 
-# Whether a net reaches a port, directly or through buffers
-proc top::reaches_port {net depth} {
-    if {[$net getBTermCount] > 0} {
-        return 1
+# The buffers from a net to a scan_out port, in order: {1 {buffers}} when the net reaches
+# such a port through buffers, {0 {}} when it does not
+proc top::path_to_scan_out {net depth} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list 1 {}]
+        }
     }
     if {$depth >= 40} {
-        return 0
+        return [list 0 {}]
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            if {[reaches_port [[$inst getFirstOutput] getNet] [expr {$depth + 1}]]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
-# Loads of the chain's last scan output that lead to the chain's scan_out port: the port
-# itself, or the first of the buffers in front of it
-proc top::chain_end_loads {last} {
-    set net [[$last findITerm QN] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {$inst eq $last || ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
             continue
         }
-        if {[reaches_port [[$inst getFirstOutput] getNet] 1]} {
-            lappend loads $iterm
+        lassign [path_to_scan_out [[$inst getFirstOutput] getNet] [expr {$depth + 1}]] found path
+        if {$found} {
+            return [list 1 [concat [list $inst] $path]]
         }
     }
-    return [list $loads [$net getBTerms]]
+    return [list 0 {}]
+}
+
+# Input pins and ports on a net
+proc top::sink_count {net} {
+    set count [$net getBTermCount]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# What moves to the chain's new last flop: the first buffer of the path to scan_out from
+# which on every buffer drives only the path, or else the port itself. Placement's repair
+# can share a buffer between the scan_out path and the flop's functional loads. Moving
+# such a buffer moved those loads to another flop: on the top of commit 68c93b5,
+# u_buffer0's read_column[14] came from read_data[138] in place of read_data[14], and
+# sign-off's equivalence and gate-level simulation failed.
+proc top::chain_end_loads {last} {
+    set net [[$last findITerm QN] getNet]
+    lassign [path_to_scan_out $net 0] found buffers
+    if {!$found} {
+        error "scan reorder: the chain's end [$last getName] reaches no scan_out port"
+    }
+    set first [llength $buffers]
+    for {set index [expr {[llength $buffers] - 1}]} {$index >= 0} {incr index -1} {
+        if {[sink_count [[[lindex $buffers $index] getFirstOutput] getNet]] != 1} {
+            break
+        }
+        set first $index
+    }
+    if {$first < [llength $buffers]} {
+        return [list [list [[lindex $buffers $first] findITerm A]] {}]
+    }
+    # no buffer drives the path alone: the port moves, and the buffers stay with the logic
+    set port_net $net
+    if {[llength $buffers]} {
+        set port_net [[[lindex $buffers end] getFirstOutput] getNet]
+    }
+    set ports {}
+    foreach bterm [$port_net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend ports $bterm
+        }
+    }
+    return [list {} $ports]
+}
+
+# FUNCTIONAL CONNECTIONS
+# The reorder may change only scan inputs and the paths to scan_out. Every other input pin
+# of a cell that is not a buffer keeps the source that it has through buffers.
+proc top::source_through_buffers {net} {
+    for {set depth 0} {$depth < 60} {incr depth} {
+        if {$net eq "NULL"} {
+            return "none"
+        }
+        if {[$net getBTermCount] > 0 && [driver_of $net] eq "NULL"} {
+            return "port [[lindex [$net getBTerms] 0] getName]"
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return "none"
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "scan reorder: a buffer chain of 60 cells"
+}
+
+proc top::functional_sources {} {
+    set sources {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+                continue
+            }
+            dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" \
+                [source_through_buffers [$iterm getNet]]
+        }
+    }
+    return $sources
+}
+
+proc top::check_functional_sources {before} {
+    set after [functional_sources]
+    set changed 0
+    dict for {pin source} $before {
+        if {![dict exists $after $pin] || [dict get $after $pin] ne $source} {
+            if {$changed < 10} {
+                utl::warn FLW 967 "scan reorder: $pin took [expr {[dict exists $after $pin] ? [dict get $after $pin] : {no source}}] in place of $source"
+            }
+            incr changed
+        }
+    }
+    if {$changed} {
+        error "scan reorder: $changed functional inputs changed their source"
+    }
+    utl::info FLW 968 "Scan reorder: [dict size $before] functional inputs keep their sources."
 }
 
 proc top::register_name {inst} {
@@ -190,6 +283,7 @@ proc top::reorder_chains {} {
         error "scan reorder: no u_part3"
     }
     set total 0
+    set sources [functional_sources]
     for {set chain 0} {$chain < 8} {incr chain} {
         set head [[$partition findITerm "scan_out\[$chain\]"] getNet]
         set flops [chain_flops $head]
@@ -226,4 +320,5 @@ proc top::reorder_chains {} {
         incr total [llength $order]
     }
     utl::info FLW 946 "Scan reorder: $total top flops in 8 chains; [remove_unloaded_buffers] buffers left without a load removed."
+    check_functional_sources $sources
 }
