@@ -118,6 +118,28 @@ estimated from placement. Area is the standard-cell area without macros.
      - 23
      - see record
      - `Top from floorplan to detailed routing <top-route-1.rst>`_
+   * - part-route-3
+     - dabff90 (branch part-scanclk-pin)
+     - dsk_part; dsk_top to global route
+     - partition GDS, views and sign-off; top global route
+     - partition +163.7 (sign-off); top +26.7 (estimated wires)
+     - 0
+     - partition +4.4; top +6.2 func, -36 shift
+     - 0
+     - 0 (partition)
+     - 3,292 (partition)
+     - `Partition scan_clk pin beside core_clk (branch trial) <part-route-3.rst>`_
+   * - top-route-2
+     - 68c93b5
+     - dsk_top
+     - GDS and whole sign-off run; ECO switched off
+     - -32.8 func (sign-off)
+     - -90.7
+     - -2.0 func; -73.6 shift (sign-off)
+     - 0
+     - 1 (router); sign-off DRC clean
+     - 4,107
+     - `Top routed to GDS, and its first whole sign-off run <top-route-2.rst>`_
 
 Bench runs that changed the design:
 

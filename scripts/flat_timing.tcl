@@ -229,6 +229,20 @@ proc flat::under_instance {instance script} {
     }
 }
 
+# The top's constraints hold each partition's unused clock pin at 0 (scan_clk in func,
+# core_clk in shift), since the view does not model the partition's own clock muxes. Flat,
+# both pins hang on one net of the top's core tree, and the constant stopped the clock inside
+# the partitions (a register of u_part0 with no clock arrival). The partition's muxes select
+# by test_mode, so the constant goes.
+proc flat::release_partition_clock_pins {} {
+    variable partitions
+    set pin_name [expr {[mode] eq "func" ? "scan_clk" : "core_clk"}]
+    foreach instance $partitions {
+        checked "unset_case_analysis $instance/$pin_name" \
+            [list unset_case_analysis [get_pins $instance/$pin_name]]
+    }
+}
+
 # The top's own constraints time each partition as its Liberty view, whose arcs already hold
 # the partition's crossing bounds. Flat, those paths are open again, so the partition's
 # CROSSINGS section is read once for each instance, its names taken inside that instance.
@@ -236,6 +250,7 @@ proc flat::read_constraints {top_sdc part_sdc} {
     variable partitions
     set ::clock_tree_built 1
     checked "read_sdc $top_sdc" [list read_sdc $top_sdc]
+    release_partition_clock_pins
     set crossings [sdc_section $part_sdc CROSSINGS]
     foreach instance $partitions {
         checked "$part_sdc, CROSSINGS in $instance" [list flat::under_instance $instance $crossings]

@@ -9,7 +9,7 @@ The design has two levels:
 - `dsk_part`, the instance partition, hardened once and placed four times. It holds four lane front-ends, four two-clock 128x64 lane buffers and the core-side deskew.
 - `dsk_top`, the top, an L with the FEC decoder in its notch. It holds the four partitions, eight 64x256 instance buffers, framing, overhead capture and the register block.
 
-![dsk_top after global routing, commit 7d5aaf1 (run top-route-1)](runs/dsk_top/route1-grt.png)
+![dsk_top routed, commit 68c93b5 (run top-route-2); M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
 
 The routed partition is in `runs/dsk_part/final.png`.
 
@@ -19,7 +19,8 @@ The documents are in `doc/`: the specification (`spec.rst`), the interface (`int
 
 The design is not signed off as a whole.
 The partition `dsk_part` is signed off: the whole `signoff run signoff/dsk_part.toml` on the routed partition of commit 5befc77 gave SIGNOFF PASS (29 checks passed, 5 not applicable), recorded in `runs/signoff.csv`.
-The top `dsk_top` reached detailed routing (`runs/top-route-1.rst`, commit ca4a696): global routing had 0 overflow, and detailed routing stayed at 23 violations between wall pins and the power grid. With their fix (commit 7d5aaf1) the top is globally routed again, with 0 overflow; it has no detailed routing, GDS or `signoff run` yet.
+The top `dsk_top` is routed to GDS (commit 68c93b5, run top-route-2), and its first whole `signoff run signoff/dsk_top.toml` gave SIGNOFF FAIL (19 checks passed, 10 failed), recorded in `runs/signoff.csv`. DRC and LVS are clean. Every failed item has a row in `signoff/pending`, written after that run; no whole run has read it yet.
+The top's ECO stage is written but switched off: its routing is not solved (run top-route-2).
 
 The RTL is frozen from commit fa65f03 on; its last change is in commit edc96ef. A later RTL change needs a reason from a report, a review or a failing test. The last change, the partitions' `scan_clk` pins on the top's core tree, came from the top's clock-tree runs (`runs/top-cts-1.rst`).
 
@@ -27,31 +28,35 @@ Closed:
 
 - the specification, the interface, the plan and the review table;
 - the RTL of both levels at full size, with `N_CMP` = 32;
-- both benches, the latency probe, the reference model, the four-state check and the scan flush of the routed partition;
+- both benches, the latency probe, the reference model, the four-state check and the scan flush of both routed levels;
 - two-mode constraints of both levels, which pass `signoff run --early` (the top's in CI, on its global placement);
 - the partition from RTL to GDS, its views (LEF, Liberty at SS, TT and FF, one corner a session) and its sign-off;
-- the top's flow through the clock tree and global routing, with 0 overflow;
-- the top's floorplan faults found by detailed routing: the notch's margin and the SRAM pairs' abutment (run top-grt-1), and the wall pins on the grid's via stacks (run top-route-1), each fixed in the floorplan scripts.
+- the top from RTL to GDS, with 0 overflow in global routing and 1 violation left by detailed routing;
+- the top's floorplan faults found by detailed routing: the notch's margin and the SRAM pairs' abutment (run top-grt-1), and the wall pins on the grid's via stacks (run top-route-1).
 
-Open:
+Open (the top of commit 68c93b5, run top-route-2, unless named):
 
-- the top's detailed routing with the wall-pin fix of commit 7d5aaf1, then its ECO, fill, GDS and whole `signoff run`; flat timing with the top's SPEF; the IR sum from sign-off. The ECO stage (`flow/dsk_top/eco.tcl`) has run its edits on a globally routed database only, without its routing;
-- shift-mode hold at the top's `lane_data` inputs into `u_part0`: -91 to -97 ps on the globally routed top of commit 7d5aaf1 (wires estimated from placement; -143 to -148 ps at ca4a696, where the other partitions missed by up to 26 ps too). The flow leaves `lane_data` out of its shift budgets: with it in, repair asked for 3,100 delay cells and 137 found no place west of the partitions. A partition's `scan_clk` pin lies 100 um of wire from its `core_clk` pin, and `u_part0`'s `core_clk` net is driven by a long-wire buffer;
-- shift-mode hold at `u_part0`'s `scan_in` pins: -83 ps at ca4a696 and -14 ps at 7d5aaf1, where func's setup (40% of the period, the least budget that sign-off accepts) leaves no room for delay at `scan_in[4]`, `[5]` and `[7]`; and at the `fec` outputs, -2 to -13 ps at 7d5aaf1;
-- the core clock across levels: measured only with wires estimated from placement (see the table);
+- equivalence and gate-level simulation: the scan reorder moved a buffer that placement's repair had shared between a chain's scan_out path and `u_buffer0`'s `read_column[14]`. Sign-off's `equiv` (two registers), `rtl`, `gatesim` (7 tests) and the workload runs of `power` and `ir` fail on it. The fix and a check that no functional input changes its source are in commit 241c228; the top has not been rebuilt with them;
+- `rtl` also names `u_align.capture_col0`: synthesis merged `u_align.capture_read[0]` into `u_align.read_sof`, which has the same next state; not yet resolved;
+- func setup -32.8 ps at SS, from `u_part3/sts_offset` into `u_reg_file.local_value`; func hold -2.0 ps on one scan link;
+- shift hold at `lane_data` into `u_part0` (-73.6 ps at FF, signoff) and at 81 `fec` outputs (development run, extracted: -12.4 ps at worst). The partition with its `scan_clk` pin beside `core_clk` (branch `part-scanclk-pin`, run part-route-3) passes its own sign-off; the top on it reached global routing with `lane_data` into `u_part0` and `u_part3` at -29 to -36 ps (wires estimated);
+- data slew over 320 ps at 17 to 25 pins (worst 358 ps at the core clock mux input), and clock slew over 60 ps at TT at 40 pins;
+- 19 unlisted crossings in func (scan links between partitions, and core flops into `scan_out`), one qualified crossing into `scan_out[7]`, and rst_n into the partitions' `rst_n` pins, which the reset scheme takes for no flip-flop;
+- one M2 spacing violation at a pin of `u_buffer0/u_ram_odd.u_ram`;
+- flat timing and the IR sum wait for a top run whose workload passes;
 - partition utilization is 48.3% after routing, against 48%;
-- the top has 25,783 logic cells against its 14,000 estimate (ceiling 28,000), and all levels about 131,900 against about 114,000.
+- the top has 25,783 logic cells against its 14,000 estimate (ceiling 28,000), and all levels 131,875 against about 114,000.
 
 The table gives each figure with the commit and run that made it.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition cells | estimate 25,000 (ceiling 50,000) | 26,398 synthesized, N_CMP 32 | `make part-synth`, commit 0d9aaab, run part-synth-ncmp |
-| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized, 25,783 after global routing | `make top-grt`, commit 7d5aaf1, run top-route-1 |
-| SLVT share | at most 28% | partition 0%, top 8.4%, all levels 1.6% | commit 7d5aaf1, after global routing (run top-route-1) |
+| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized, 25,783 routed | `make top-final-reports`, commit 68c93b5, run top-route-2 |
+| SLVT share | at most 28% | partition 0%, top 8.4%, all levels 1.6% (131,875 logic cells) | `make top-final-reports`, commit 68c93b5, run top-route-2 |
 | Partition utilization | 48% | 48.3% routed (die 63.18 x 153.36 um) | `make part-route-reports`, commit 5befc77 |
-| Top channels | at most 12 um | 5.42 um between partitions, 10.80 um partition to SRAM, 10.81 um SRAM to notch | run top-grt-1 |
-| Setup and hold, top, after global routing | not negative | func setup -30.5 ps at `u_part3/rst_n` (the ECO removes the port buffers behind it; +60 ps on the database of ca4a696), -11.9 ps at `core_clk`; hold +5.8 ps; shift hold -97 ps at `lane_data` into `u_part0` (wires estimated from placement) | commit 7d5aaf1, run top-route-1 |
+| Top channels | at most 12 um | 10.80 um partition to SRAM, 10.81 um SRAM to notch, every channel within 12 um | `make top-final-reports`, commit 68c93b5, run top-route-2 |
+| Setup and hold, top, signoff | not negative, both modes, SS/TT/FF | func setup -32.8 ps at SS (`u_part3/sts_offset` into `u_reg_file.local_value`, 6 endpoints); func hold -2.0 ps at FF (one scan link); shift hold -73.6 ps at FF (`lane_data` into `u_part0`, 381 endpoints) | signoff `slack`, commit 68c93b5, run top-route-2 |
 | Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | top flops 473 to 661 ps, partitions' registers about 467 to 629 ps at SS, early to late with OCV, wires estimated | run top-grt-1 |
 | Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 22 to 36 ps, 85 to 149 ps (SS to FF) inside the partition; the top's share is not measured with parasitics | `scripts/clock_report.tcl`, commit 5befc77 |
 | Throughput, partition | at least 111.7 Gb/s | 111.87 Gb/s | signoff bench, commit 243a06d |
@@ -63,11 +68,11 @@ The table gives each figure with the commit and run that made it.
 | Coverage | 90% lines and branches | partition 99.0% and 98.7%, top 99.5% and 99.0% | signoff coverage, commits 243a06d and 7c13634 |
 | Gray buses, routed | 200 ps spread, 800 ps to the first synchroniser | at most 44 ps and 153 ps at SS | `scripts/crossing_report.tcl`, commit 5befc77 |
 | Partition setup and hold, signed off | not negative, both modes, SS/TT/FF | setup +165 ps, hold +4 ps | signoff, commit 5befc77 |
-| Static IR drop | partition 1%, top 2%, sum 3% | partition 0.95% (signoff); top 1.51% (own estimate, not signoff); sum 2.46% | signoff `ir`, commit 5befc77; run top-grt-1 |
+| Static IR drop | partition 1%, top 2%, sum 3% | partition 0.95% (signoff); top not measured by signoff (its workload fails on the routed netlist); top 1.51% by the project's own estimate | signoff `ir`, commit 5befc77; run top-grt-1 |
 | Partition DRC, LVS | clean | clean | signoff, commit 5befc77 |
-| Scan chains | every chain shifts | partition: 8 chains, 0 mismatches; top: 8 chains of 1,567 to 2,275 flops through all four partitions, 0 mismatches | `make scan-flush-part`, commit 767c673; `make scan-flush-top` on the netlist of the globally routed top of run top-route-1 |
-| Top detailed routing | 0 violations | 23 after 8 passes, all wall pins against VSS via pads; fixed in the floorplan, not yet routed | run top-route-1, commit ca4a696 |
-| Top DRC, LVS, sign-off | clean, SIGNOFF PASS | not built | |
+| Scan chains | every chain shifts | partition: 8 chains, 0 mismatches; top: 8 chains of 1,571 to 2,275 flops through all four partitions, 0 mismatches | `make scan-flush-part`, commit 767c673; `make scan-flush-top` on the routed top of commit 68c93b5 (run top-route-2) |
+| Top detailed routing | 0 violations | 1 after 12 passes (M2 spacing at a pin of `u_buffer0/u_ram_odd.u_ram`) | `make top-droute`, commit 7d5aaf1, run top-route-2 |
+| Top DRC, LVS, sign-off | clean, SIGNOFF PASS | LVS and DRC clean; SIGNOFF FAIL, 10 checks failed (see Open) | signoff, commit 68c93b5, run top-route-2 |
 
 ## Build and test
 
