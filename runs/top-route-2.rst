@@ -161,7 +161,33 @@ partition to SRAM, 10.81 um SRAM to notch). ``make scan-flush-top`` on the route
 chains of 1,571 to 2,275 flops, 0 mismatches, SCAN FLUSH PASS (it drives shift only, and does
 not see the functional fault above).
 
-FLAT_TIMING
+Flat timing
+-----------
+
+``make flat-timing`` on the sign-off folders of this top and of the partition of commit
+5befc77 (both netlists and their SPEF in one ``sta`` session a corner and mode). Every
+session ran to its end; each report's verdict is FAIL. The summaries stand in
+``runs/dsk_top/flat-timing-excerpt.txt``:
+
+.. code-block:: text
+
+   func SS    setup -174.4 ps, rst_n into u_part3's reset synchronisers (36 endpoints fail);
+              core_clk skew 465.2 ps (limit 100), insertion 608.2 ps (limit 600); the
+              partitions' registers 232.4 ps before the top's, on average
+   func FF    hold -12.8 ps, u_part1 dsk_data into u_buffer1 (61 endpoints fail);
+              core_clk skew 329.2 ps
+   shift SS   hold -109.2 ps inside the top, -90.7 ps at lane_data into u_part0 (293 fail)
+   shift FF   hold -98.8 ps at lane_data into u_part0 (982 endpoints fail)
+
+- The core clock across levels fails its 100 ps skew limit by far. The top's tree balances
+  the partitions' pins by their views' insertion, and their registers sit 159 to 232 ps
+  before the top's. This is the largest open item that sign-off, timing the partitions as
+  views, does not show.
+- The rst_n bound of 800 ps counts the partition's own reset wire in a flat session; the view
+  hides it.
+- In shift, the script reads ``dsk_top.sdc`` only. Sign-off's shift mode also reads
+  ``shift.sdc``, which drops hold on the register port crossings' D inputs; the flat figures
+  inside the top include those paths.
 
 Next
 ----

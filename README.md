@@ -43,7 +43,8 @@ Open (the top of commit 68c93b5, run top-route-2, unless named):
 - data slew over 320 ps at 17 to 25 pins (worst 358 ps at the core clock mux input), and clock slew over 60 ps at TT at 40 pins;
 - 19 unlisted crossings in func (scan links between partitions, and core flops into `scan_out`), one qualified crossing into `scan_out[7]`, and rst_n into the partitions' `rst_n` pins, which the reset scheme takes for no flip-flop;
 - one M2 spacing violation at a pin of `u_buffer0/u_ram_odd.u_ram`;
-- flat timing and the IR sum wait for a top run whose workload passes;
+- flat timing (`make flat-timing`, both netlists and their SPEF): the core clock's skew across levels is 465.2 ps at SS and 329.2 ps at FF against 100 ps, with the partitions' registers 159 to 232 ps before the top's; insertion 608.2 ps at SS against 600 ps; setup -174.4 ps at SS on rst_n into `u_part3`'s reset synchronisers; hold -12.8 ps at FF from `u_part1` into `u_buffer1`. Summaries in `runs/dsk_top/flat-timing-excerpt.txt`. In shift the script reads `dsk_top.sdc` only, not `shift.sdc` as sign-off does;
+- the IR sum: the top's `ir` check did not run, since its workload fails on the routed netlist;
 - partition utilization is 48.3% after routing, against 48%;
 - the top has 25,783 logic cells against its 14,000 estimate (ceiling 28,000), and all levels 131,875 against about 114,000.
 
@@ -57,7 +58,7 @@ The table gives each figure with the commit and run that made it.
 | Partition utilization | 48% | 48.3% routed (die 63.18 x 153.36 um) | `make part-route-reports`, commit 5befc77 |
 | Top channels | at most 12 um | 10.80 um partition to SRAM, 10.81 um SRAM to notch, every channel within 12 um | `make top-final-reports`, commit 68c93b5, run top-route-2 |
 | Setup and hold, top, signoff | not negative, both modes, SS/TT/FF | func setup -32.8 ps at SS (`u_part3/sts_offset` into `u_reg_file.local_value`, 6 endpoints); func hold -2.0 ps at FF (one scan link); shift hold -73.6 ps at FF (`lane_data` into `u_part0`, 381 endpoints) | signoff `slack`, commit 68c93b5, run top-route-2 |
-| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | top flops 473 to 661 ps, partitions' registers about 467 to 629 ps at SS, early to late with OCV, wires estimated | run top-grt-1 |
+| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | skew 465.2 ps at SS and 329.2 ps at FF; insertion 608.2 ps at SS and 416.1 ps at FF; partitions' registers 232.4 ps (SS) before the top's on average | `make flat-timing` on the sign-off folders of commits 68c93b5 (top) and 5befc77 (partition), run top-route-2 |
 | Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 22 to 36 ps, 85 to 149 ps (SS to FF) inside the partition; the top's share is not measured with parasitics | `scripts/clock_report.tcl`, commit 5befc77 |
 | Throughput, partition | at least 111.7 Gb/s | 111.87 Gb/s | signoff bench, commit 243a06d |
 | Throughput, top | at least 447.0 Gb/s | 447.58 Gb/s | signoff bench, commit edc96ef |
