@@ -31,7 +31,7 @@ Closed:
 - both benches, the latency probe, the reference model, the four-state check and the scan flush of both routed levels;
 - two-mode constraints of both levels, which pass `signoff run --early` (the top's in CI, on its global placement);
 - the partition from RTL to GDS, its views (LEF, Liberty at SS, TT and FF, one corner a session) and its sign-off;
-- the top from RTL to GDS, with 0 overflow in global routing and 1 violation left by detailed routing;
+- the top's build from RTL to GDS, with 0 overflow in global routing and 1 violation left by detailed routing (its netlist has the scan reorder fault listed under Open);
 - the top's floorplan faults found by detailed routing: the notch's margin and the SRAM pairs' abutment (run top-grt-1), and the wall pins on the grid's via stacks (run top-route-1).
 
 Open (the top of commit 68c93b5, run top-route-2, unless named):
