@@ -80,8 +80,9 @@ setup at SS, hold at FF):
            every other endpoint passes
 
 On the top of commit 7d5aaf1, in the same kind of run, ``lane_data`` into ``u_part0`` missed
-by 91 to 97 ps and the other partitions passed. Extracted after detailed routing (run
-top-route-2), that top missed by 31 to 37 ps into ``u_part0`` only.
+by 91 to 97 ps and the other partitions passed. After detailed routing (run top-route-2),
+that top missed by 31 to 37 ps into ``u_part0`` only in a development run with RCX
+extraction, and by 73.6 ps at FF in sign-off (44.8 ps at SS).
 
 Next
 ----
