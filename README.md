@@ -59,7 +59,7 @@ The table gives each figure with the commit and run that made it.
 | Top channels | at most 12 um | 10.80 um partition to SRAM, 10.81 um SRAM to notch, every channel within 12 um | `make top-final-reports`, commit 68c93b5, run top-route-2 |
 | Setup and hold, top, signoff | not negative, both modes, SS/TT/FF | func setup -32.8 ps at SS (`u_part3/sts_offset` into `u_reg_file.local_value`, 6 endpoints); func hold -2.0 ps at FF (one scan link); shift hold -73.6 ps at FF (`lane_data` into `u_part0`, 381 endpoints) | signoff `slack`, commit 68c93b5, run top-route-2 |
 | Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | skew 465.2 ps at SS and 329.2 ps at FF; insertion 608.2 ps at SS and 416.1 ps at FF; partitions' registers 232.4 ps (SS) before the top's on average | `make flat-timing` on the sign-off folders of commits 68c93b5 (top) and 5befc77 (partition), run top-route-2 |
-| Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 22 to 36 ps, 85 to 149 ps (SS to FF) inside the partition; the top's share is not measured with parasitics | `scripts/clock_report.tcl`, commit 5befc77 |
+| Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 22 to 36 ps, 85 to 149 ps (SS to FF) inside the partition; flat, with the top: skew 35.6 ps and insertion 140.6 ps at SS at worst, the top's part up to 9.8 ps | `scripts/clock_report.tcl`, commit 5befc77; `make flat-timing`, run top-route-2 |
 | Throughput, partition | at least 111.7 Gb/s | 111.87 Gb/s | signoff bench, commit 243a06d |
 | Throughput, top | at least 447.0 Gb/s | 447.58 Gb/s | signoff bench, commit edc96ef |
 | Latency to beat 1 | at most 14 core cycles | 10 cycles | `scripts/latency.sh`, commit 7f494f5 |
