@@ -17,6 +17,9 @@ FLAT_TOP_NETLIST ?= $(REPORTS_TOP)/layout/final.v
 FLAT_TOP_WITHOUT_SPEF ?=
 flat_top_parasitics = $(if $(FLAT_TOP_WITHOUT_SPEF),DSK_TOP_WITHOUT_SPEF=1,DSK_TOP_SPEF=$(REPORTS_TOP)/parasitics/$(1).spef)
 
+# The top's constraints of a mode, as sign-off reads them: shift adds shift.sdc.
+flat_top_sdc = flow/dsk_top/dsk_top.sdc$$(if [ $(1) = shift ]; then echo " flow/dsk_top/shift.sdc"; fi)
+
 .PHONY: flat-timing ir-sum
 
 # Every session runs, and the target fails afterwards if any failed.
@@ -30,7 +33,7 @@ flat-timing:
 				DSK_PART_NETLIST=$(REPORTS_PART)/layout/final.v \
 				DSK_PART_SPEF=$(REPORTS_PART)/parasitics/$$corner.spef \
 				DSK_TOP_NETLIST=$(FLAT_TOP_NETLIST) $(call flat_top_parasitics,$$corner) \
-				DSK_TOP_SDC=flow/dsk_top/dsk_top.sdc DSK_PART_SDC=flow/dsk_part/dsk_part.sdc \
+				DSK_TOP_SDC="$(call flat_top_sdc,$$mode)" DSK_PART_SDC=flow/dsk_part/dsk_part.sdc \
 				sta -no_splash -exit scripts/flat_timing.tcl > $$name.log 2>&1; then \
 				echo "flat timing $$mode $$corner: PASS, $$name.rpt"; \
 			else \

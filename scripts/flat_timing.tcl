@@ -232,24 +232,46 @@ proc flat::under_instance {instance script} {
 # The top's constraints hold each partition's unused clock pin at 0 (scan_clk in func,
 # core_clk in shift), since the view does not model the partition's own clock muxes. Flat,
 # both pins hang on one net of the top's core tree, and the constant stopped the clock inside
-# the partitions (a register of u_part0 with no clock arrival). The partition's muxes select
-# by test_mode, so the constant goes.
+# the partitions (a register of u_part0 with no clock arrival). The constant goes. In its
+# place the mode's clock stops at the cells that the unused pin reaches inside the partition.
+# Released alone, the pin let core_clk through the lane clock muxes' scan inputs in func: the
+# lane registers then counted as core_clk sinks at their lane clock's arrival, 100 ps from
+# the top pin (run top-route-2), and the core clock's skew across levels read 465 ps.
+proc flat::unused_pin_loads {instance pin_name} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/$pin_name]] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+            lappend loads $pin
+        }
+    }
+    if {![llength $loads]} {
+        error "constraints: $instance/$pin_name reaches no cell inside the partition"
+    }
+    return $loads
+}
+
 proc flat::release_partition_clock_pins {} {
     variable partitions
     set pin_name [expr {[mode] eq "func" ? "scan_clk" : "core_clk"}]
+    set clock_name [expr {[mode] eq "func" ? "core_clk" : "scan_clk"}]
     foreach instance $partitions {
         checked "unset_case_analysis $instance/$pin_name" \
             [list unset_case_analysis [get_pins $instance/$pin_name]]
+        set loads [unused_pin_loads $instance $pin_name]
+        checked "set_sense -stop_propagation $clock_name at $instance/$pin_name's loads" \
+            [list set_sense -type clock -stop_propagation -clocks [get_clocks $clock_name] $loads]
     }
 }
 
 # The top's own constraints time each partition as its Liberty view, whose arcs already hold
 # the partition's crossing bounds. Flat, those paths are open again, so the partition's
 # CROSSINGS section is read once for each instance, its names taken inside that instance.
-proc flat::read_constraints {top_sdc part_sdc} {
+proc flat::read_constraints {top_sdcs part_sdc} {
     variable partitions
     set ::clock_tree_built 1
-    checked "read_sdc $top_sdc" [list read_sdc $top_sdc]
+    foreach top_sdc $top_sdcs {
+        checked "read_sdc $top_sdc" [list read_sdc $top_sdc]
+    }
     release_partition_clock_pins
     set crossings [sdc_section $part_sdc CROSSINGS]
     foreach instance $partitions {
@@ -486,6 +508,12 @@ proc flat::sinks {clock} {
     }
     set sinks {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        # A pin's arrival property counts every clock that reaches it, so a sink must take
+        # this clock alone.
+        set names [lsort -unique [lmap taken [get_property $pin clocks] { get_name $taken }]]
+        if {$names ne [list $clock]} {
+            error "clocks: [get_full_name $pin] takes [join $names {, }], not $clock alone"
+        }
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         set kind [expr {$cell in $macros ? "macro" : "register"}]
         dict set sinks [level $pin] $kind [get_full_name $pin] [arrival $pin]
@@ -681,7 +709,14 @@ file delete $report_path $detail
 set part_netlist [report::required_file DSK_PART_NETLIST]
 set top_netlist [report::required_file DSK_TOP_NETLIST]
 set part_spef [flat::corner_spef DSK_PART_SPEF $corner]
-set top_sdc [report::required_file DSK_TOP_SDC]
+# The top's constraints: dsk_top.sdc, and in shift also shift.sdc, as sign-off reads them
+set top_sdc {}
+foreach path [report::required_env DSK_TOP_SDC] {
+    if {![file isfile $path]} {
+        error "DSK_TOP_SDC: no file $path"
+    }
+    lappend top_sdc $path
+}
 set part_sdc [report::required_file DSK_PART_SDC]
 
 # A placed top has no extraction yet. Only a development run may time it so.
@@ -754,7 +789,7 @@ lappend header "Flat timing of dsk_top with four dsk_part netlists at $corner, m
 lappend header "  top netlist       $top_netlist"
 lappend header "  top parasitics    [expr {$unextracted ? "none ($unannotated top drivers without, $partial crossing nets with the partition's side only)" : $top_spef}]"
 lappend header "  partition         $part_netlist, $part_spef at u_part0 to u_part3"
-lappend header "  constraints       $top_sdc, mode $mode; the CROSSINGS of $part_sdc in each partition"
+lappend header "  constraints       [join $top_sdc {, }], mode $mode; the CROSSINGS of $part_sdc in each partition"
 lappend header ""
 lappend header "SUMMARY"
 lappend header [format "  %-26s %s" verdict [expr {[llength $flat::misses] ? "FAIL: [join $flat::misses {, }]" : "PASS"}]]
