@@ -308,7 +308,14 @@ def write_reduced(folder, top, modules, directions):
     path = os.path.join(folder, "shift_cone.v")
     with open(path, "w") as handle:
         handle.write("\n".join(texts))
-    return path, sizes
+    return path, sizes, used_inputs[top]
+
+
+# The top's input ports whose bits reach a scan flop's SI, SE or CLK pin or a scan output.
+# Every other input reaches only D pins, which carry nothing in shift: the exceptions of
+# the shift constraints on such inputs rest on this list.
+def cone_ports(bits):
+    return sorted({re.sub(r"\[\d+\]$", "", str(bit)) for bit in bits})
 
 
 # BENCH AND SIMULATION
@@ -507,12 +514,13 @@ def short_name(flop):
     return flop.replace("\\", "")
 
 
-def write_report(path, level, netlists, sizes, results, outside, seconds, cycles):
+def write_report(path, level, netlists, sizes, results, outside, seconds, cycles, ports):
     lines = [f"Scan flush of {level}", ""]
     lines.extend(f"netlist {netlist}" for netlist in netlists)
     if sizes:
         lines.extend(f"simulated {name}: {kept} of {total} cells, the shift cone"
                      for name, (kept, total) in sizes.items())
+        lines.append(f"inputs of {level} in the shift cone: {' '.join(ports)}")
     else:
         lines.append("simulated: every cell")
     lines.append(f"shift cycles {cycles}")
@@ -579,9 +587,11 @@ def main():
     if arguments.whole:
         design = netlists
         sizes = {}
+        ports = []
     else:
         directions = Directions(modules, cell_ports, macro_directions(arguments.root))
-        cone, sizes = write_reduced(folder, arguments.top, modules, directions)
+        cone, sizes, reached = write_reduced(folder, arguments.top, modules, directions)
+        ports = cone_ports(reached)
         design = [cone]
     wrapper = write_wrapper(folder, arguments.top, modules[arguments.top])
     longest = max(len(segment.flops) for segment, _ in chains if segment is not None)
@@ -596,9 +606,10 @@ def main():
     results = [compare_chain(chain, chains[chain], rows, sampled, longest) for chain in range(CHAINS)]
 
     report = os.path.join(folder, "scan_flush.rpt")
-    lines = write_report(report, arguments.top, netlists, sizes, results, outside, seconds, cycles)
+    lines = write_report(report, arguments.top, netlists, sizes, results, outside, seconds, cycles, ports)
     with open(os.path.join(folder, "scan_flush.json"), "w") as handle:
         json.dump({"top": arguments.top, "cycles": cycles, "seconds": seconds, "chains": results,
+                   "cone_inputs": ports,
                    "simulated_cells": sizes, "outside": [short_name(flop) for flop in outside]},
                   handle, indent=1)
     print("\n".join(lines))
