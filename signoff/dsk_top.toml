@@ -49,6 +49,34 @@ name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
 # CROSSINGS
+# Scan paths in func. scan_clk is defined in func for the scan ports' budgets, so the
+# scan outputs and the partitions' scan pins stand in its domain. In func, scan_en is 0:
+# every scan flop takes D, and nothing captures the scan data. These entries come first,
+# so that a chain's last flop (a register port flop at the end of chain 7) is not taken by
+# the register port's own entries.
+[[crossing]]
+scheme = "other"
+from = ["u_part0.scan_out", "u_part1.scan_out", "u_part2.scan_out"]
+to = ["u_part1.scan_in", "u_part2.scan_in", "u_part3.scan_in"]
+modes = ["func"]
+reason = "scan links between the partitions; in func scan_en is 0, and each partition's first scan flop of a chain takes D"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the chains' last flops into the scan outputs; in func the tester does not read scan_out"
+
+# The partitions synchronise rst_n in their own reset synchronisers. The top sees only the
+# partitions' views, so each partition's sign-off checks those chains (crossings, reset).
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
+modes = ["func"]
+reason = "rst_n into the partitions' rst_n pins, behind which each partition's own reset synchronisers stand"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request_toggle", "u_reg_file.answer_toggle"]
