@@ -344,6 +344,15 @@ Clock plan
   the pin latency plus the partition's latency from its timing model. Our first split is
   about 250 ps inside a partition and about 350 ps from the top pin to the partition pins,
   with about half the skew at each level (estimate).
+- The partitions' ``core_clk`` pins stay off the tree builder's input. On its macro tree
+  they took the clock 290 to 390 ps after the top pin at SS (routed top of commit 68c93b5),
+  and the builder slowed the register tree to match that tree plus the partitions' own
+  insertion. After the tree, a buffer beside the clock mux feeds four buffered wires, one
+  to each pin. Clock buffers beside a pin then bring it to the top registers' mean arrival
+  less the partition's ``max_clock_tree_path`` (169.5 ps at SS).
+- A register more than 35 um from its leaf buffer moves to a copy of that buffer fed from
+  the same parent. The builder's clusters follow the narrow channels, and six leaves of 25
+  registers ran 70 to 150 um along them, with up to 123 ps of clock slew at TT.
 - ``reg_clk`` has one tree at the top, over the register block in the foot of the L.
 - The crossings are bounded by data path delay alone, so no tree has to be balanced against
   another domain.

@@ -87,6 +87,38 @@ proc top::leaf_nets {root_name} {
     return [dict values $leaves]
 }
 
+# CLOCK ARRIVALS
+# Mean late arrival of a list of clock pins, ps, at the slow corner
+proc top::mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $late]} {
+            set sum [expr {$sum + $late}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "no clock arrival at [llength $pins] pins"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc top::tree_pins {root_name} {
+    set pins {}
+    foreach net [leaf_nets $root_name] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_register $inst]} {
+                # the database's name keeps a bus bit's brackets escaped, as get_pins wants them
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+
 # TREE EDITS
 # A clock buffer centred at (x, y) in dbu, fed from the net feed, driving a net of its own
 proc top::clock_buffer {master name feed x y} {

@@ -76,7 +76,31 @@ proc top::detach_partition_scan_clocks {} {
     utl::info FLW 947 "Detached [llength $::top::partition_scan_clocks] partition scan_clk pins."
 }
 
+# PARTITION CORE CLOCK PINS
+# On the tree, the four partitions formed a macro tree of their own, and the builder slowed
+# the register tree to match that tree with the partitions' insertion from their views: the
+# top registers' mean arrival at SS, estimated after the tree, was 628 ps with the partitions
+# on it and 562 ps without. The pins leave the net here; post_cts.tcl feeds each from the
+# tree's root by a buffered wire of its own and balances it to the register tree.
+proc top::detach_partition_core_clocks {} {
+    set ::top::partition_core_clocks {}
+    foreach inst [instances_of dsk_part] {
+        set iterm [$inst findITerm core_clk]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "[$inst getName]/core_clk drives no net"
+        }
+        dict set ::top::partition_core_clocks [$inst getName] [$net getName]
+        $iterm disconnect
+    }
+    if {[dict size $::top::partition_core_clocks] != 4} {
+        error "detached [dict size $::top::partition_core_clocks] partition core_clk pins, not 4"
+    }
+    utl::info FLW 970 "Detached 4 partition core_clk pins."
+}
+
 top::detach_ram_clocks
+top::detach_partition_core_clocks
 top::detach_partition_scan_clocks
 top::upsize_clock_muxes
 

@@ -103,6 +103,11 @@ export TOP_CONSTRAINTS = $(SDC_FILE)
 # each asked for a buffer.
 export HOLD_SLACK_MARGIN = 8
 
+# Setup margin of the repairs from here on. From global routing to sign-off's extraction,
+# the worst func path (u_part3/sts_offset into u_reg_file.local_value) lost its slack and
+# missed by 32.8 ps at SS (run top-route-2).
+export SETUP_SLACK_MARGIN = 15
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 

@@ -16,3 +16,13 @@ if {[info commands ::top_stock_repair_timing_helper] eq ""} {
 # layers there keep 10% for pin access.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M7 0.10
+
+# SLEW REPAIR AFTER GLOBAL ROUTING
+# Sign-off's extraction of run top-route-2 found 17 to 25 data pins over the 320 ps slew
+# limit, after this stage's repair at the platform's 30% margin had found none left. The
+# worst were OAI22 inputs on nets of 33 to 74 loads from one placement buffer in the
+# overhead capture, whose spread wires extraction reads slower than the estimate. The repair
+# here takes a 45% margin and splits nets of more than 24 loads. The fanout limit lives in
+# this session only; the constraints that sign-off reads set none.
+set ::env(SLEW_MARGIN) 45
+set_max_fanout 24 [current_design]

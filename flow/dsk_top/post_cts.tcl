@@ -56,6 +56,70 @@ proc top::attach_ram_clocks {} {
     }
 }
 
+# LONG LEAVES
+# The builder's clusters follow the narrow channels. In the routed top of commit 68c93b5,
+# six leaf nets of 25 registers each ran 70 to 150 um along a channel, and 40 clock pins on
+# them had up to 123 ps of slew at TT, against sign-off's 60 ps. A register farther than the
+# reach from its leaf buffer moves to a copy of that buffer, fed from the same parent net and
+# placed at the centre of the registers that it takes: one copy for those north of the
+# buffer and one for those south. A copy whose registers still spread is split again.
+proc top::split_leaf {net reach} {
+    set buffer [[driver_of $net] getInst]
+    set parent [[input_of $buffer] getNet]
+    set origin [centre $buffer]
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set place [centre [$iterm getInst]]
+        if {[distance $place $origin] <= $reach} {
+            continue
+        }
+        set side [expr {[lindex $place 1] > [lindex $origin 1] ? "north" : "south"}]
+        dict lappend groups $side $iterm
+    }
+    set copies 0
+    dict for {side iterms} $groups {
+        set x_sum 0
+        set y_sum 0
+        foreach iterm $iterms {
+            lassign [centre [$iterm getInst]] x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set count [llength $iterms]
+        set name clkbuf_split_${side}_[$buffer getName]
+        set copy [clock_buffer [$buffer getMaster] $name $parent [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+        set copy_net [[$copy getFirstOutput] getNet]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        utl::info FLW 971 "[$net getName]: $count registers $side of [$buffer getName] to $name."
+        incr copies
+    }
+    return $copies
+}
+
+proc top::split_long_leaves {root_name reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {int($reach_um * [$block getDbUnitsPerMicron])}]
+    set added 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set copies 0
+        foreach net [leaf_nets $root_name] {
+            incr copies [split_leaf $net $reach]
+        }
+        incr added $copies
+        if {!$copies} {
+            break
+        }
+    }
+    utl::info FLW 972 "Long leaves of $root_name: $added buffer copies for registers over $reach_um um from their leaf buffer."
+}
+
+top::split_long_leaves core_clock 35.0
 top::attach_ram_clocks
 
 # SCAN CLOCK AT THE MUX
@@ -70,6 +134,68 @@ proc top::attach_scan_clock_mux {} {
 }
 
 top::attach_scan_clock_mux
+
+# SCAN CLOCK WIRE
+# The scan_clk gate (an AND2 of scan_clk and test_mode) stands by the ports on the south
+# edge. The core clock mux stands at the tree's root, 290 um north. Its unbuffered wire gave
+# the mux input 358 ps of slew at SS (sign-off of commit 68c93b5), over the 320 ps limit.
+# Timing repair leaves clock nets alone, so buffers go in here, one every step along the
+# wire from the mux back to the gate.
+proc top::place_of_iterm {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        return [centre [$iterm getInst]]
+    }
+    return [list $x $y]
+}
+
+proc top::scan_gate_input {mux} {
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set feed [driver_of [$iterm getNet]]
+        if {$feed ne "NULL" && [string match AND2* [[[$feed getInst] getMaster] getName]]} {
+            return $iterm
+        }
+    }
+    error "clock mux [$mux getName] has no input from an AND2 scan clock gate"
+}
+
+proc top::buffer_clock_wire {load master step_um prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set step [expr {$step_um * $dbu}]
+    set added 0
+    while {$added < 8} {
+        set driver [driver_of [$load getNet]]
+        set from [place_of_iterm $load]
+        set to [place_of_iterm $driver]
+        set gap [distance $from $to]
+        if {$gap <= $step} {
+            break
+        }
+        set share [expr {double($step) / $gap}]
+        set x [expr {([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share) / $dbu}]
+        set y [expr {([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share) / $dbu}]
+        set name ${prefix}_$added
+        # insert_buffer wants the parasitics of the netlist as it stands
+        estimate_parasitics -placement
+        insert_buffer -buffer_cell $master -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        # insert_buffer appends a number to the name, so the new buffer is found as the
+        # load's driver
+        [$load getNet] setSigType CLOCK
+        set load [input_of [[driver_of [$load getNet]] getInst]]
+        incr added
+    }
+    return $added
+}
+
+set scan_wire_buffers [top::buffer_clock_wire \
+    [top::scan_gate_input [[top::driver_of [[ord::get_db_block] findNet core_clock]] getInst]] \
+    BUFx12f_ASAP7_75t_L 80.0 scan_clock_wire]
+utl::info FLW 973 "Scan clock wire to the core clock mux: $scan_wire_buffers buffers."
 
 # PARTITION SCAN CLOCK PINS
 # Each scan_clk pin joins the net of its partition's core_clk pin, so that in shift the
@@ -95,8 +221,6 @@ proc top::attach_partition_scan_clocks {} {
     }
 }
 
-top::attach_partition_scan_clocks
-
 
 source $::env(TOP_FLOW_DIR)/scan_reorder.tcl
 top::reorder_chains
@@ -106,6 +230,107 @@ top::reorder_chains
 # take the copy that this stage writes.
 set ::clock_tree_built 1
 source $::env(TOP_CONSTRAINTS)
+estimate_parasitics -placement
+
+# PARTITION CORE CLOCK PINS
+# On the builder's macro tree, in the routed top of commit 68c93b5, the core_clk pins took
+# the clock 290 to 390 ps after the top pin at SS, and the partitions' registers stood from
+# 45 ps before to 64 ps after the top's mean (flat timing). Here each partition's
+# registers take its view's max_clock_tree_path after its pin (169.5 ps at SS for the
+# partition of run part-route-3). A pin earlier than the top registers' mean arrival less
+# that insertion gets clock buffers in front of it, beside the pin, one at a time, until it
+# is within 10 ps of that target. A late pin is left as it is, and the log says so.
+proc top::partition_insertion {} {
+    set path [file join $::env(TOP_PART_VIEWS) dsk_part_ss.lib]
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    set start [string first {pin("core_clk")} $text]
+    if {$start < 0} {
+        error "$path: no pin core_clk"
+    }
+    set end [string first {pin("} $text [expr {$start + 1}]]
+    set block [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+    set pattern {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    if {![regexp $pattern $block -> insertion]} {
+        error "$path: core_clk has no max_clock_tree_path rise value"
+    }
+    return $insertion
+}
+
+proc top::late_arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+proc top::balance_partition_clocks {master_name most} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    set insertion [partition_insertion]
+    set top_mean [mean_arrival [tree_pins core_clock]]
+    set target [expr {$top_mean - $insertion}]
+    utl::info FLW 974 [format "Partition core_clk pins: top registers' mean arrival %.1f ps, partition insertion %.1f ps, target %.1f ps." \
+        $top_mean $insertion $target]
+    foreach partition [instances_of dsk_part] {
+        set name [$partition getName]
+        set pin_iterm [$partition findITerm core_clk]
+        lassign [place_of_iterm $pin_iterm] pin_x pin_y
+        # beside the pin, outside the partition's east edge
+        set x [expr {double([[$partition getBBox] xMax] + [$master getWidth] / 2 + $dbu) / $dbu}]
+        set y [expr {double($pin_y) / $dbu}]
+        set before [late_arrival [get_pins $name/core_clk]]
+        set arrival $before
+        set added 0
+        while {$arrival < $target - 10.0 && $added < $most} {
+            estimate_parasitics -placement
+            insert_buffer -buffer_cell $master_name -load_pins [get_pins $name/core_clk] \
+                -location [list $x $y] -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_delay_net_$added
+            set driver [driver_of [$pin_iterm getNet]]
+            [$driver getNet] setSigType CLOCK
+            estimate_parasitics -placement
+            set arrival [late_arrival [get_pins $name/core_clk]]
+            incr added
+        }
+        if {$arrival > $target + 10.0} {
+            utl::warn FLW 976 [format "%s/core_clk arrives at %.1f ps, %.1f ps after its target." $name $arrival [expr {$arrival - $target}]]
+        }
+        utl::info FLW 975 [format "%s/core_clk: %d buffers, arrival %.1f ps before, %.1f ps after, target %.1f ps." \
+            $name $added $before $arrival $target]
+    }
+}
+
+# The partitions' pins hang on a buffer of their own beside the clock mux, so that the mux's
+# net takes one more input and no long wires: with the four feed wires on the mux's net, the
+# top registers' mean arrival at SS rose from 562 to 632 ps (estimated after the tree). Each
+# pin's wire from that buffer gets a clock buffer every 80 um back from the pin.
+proc top::feed_partition_clocks {master step_um} {
+    set block [ord::get_db_block]
+    set root [$block findNet core_clock]
+    if {$root eq "NULL" || [driver_of $root] eq "NULL"} {
+        error "the core clock mux's net core_clock has no driver"
+    }
+    lassign [centre [[driver_of $root] getInst]] x y
+    set feed [clock_buffer [[ord::get_db] findMaster $master] partition_clock_root $root $x $y]
+    set feed_net [[$feed getFirstOutput] getNet]
+    dict for {name old_net} $::top::partition_core_clocks {
+        set pin_iterm [[$block findInst $name] findITerm core_clk]
+        $pin_iterm connect $feed_net
+        set added [buffer_clock_wire $pin_iterm $master $step_um clock_feed_$name]
+        utl::info FLW 977 "$name/core_clk fed from partition_clock_root by $added buffers."
+    }
+}
+
+top::feed_partition_clocks BUFx16f_ASAP7_75t_L 80.0
+top::balance_partition_clocks BUFx12_ASAP7_75t_L 6
+top::attach_partition_scan_clocks
+
+# The constraints are not read again: OpenSTA cannot replace an input delay with a reference
+# pin. The port budgets count from a top register near the mean arrival, which the
+# partitions' pins do not move.
 estimate_parasitics -placement
 
 # The reorder joined some scan inputs straight to a scan output that placement had buffered.
@@ -118,36 +343,6 @@ repair_design_helper
 # crossings into the core by 330 ps. Delay cells at the root of the reg_clk tree bring its
 # mean arrival to the core tree's. In func, reg_clk's ports count from its own mean arrival,
 # and its crossings ignore clock latency, so the delay costs nothing there.
-proc top::mean_arrival {pins} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set late [get_property $pin arrival_max_rise]
-        if {[string is double -strict $late]} {
-            set sum [expr {$sum + $late}]
-            incr count
-        }
-    }
-    if {!$count} {
-        error "no clock arrival at [llength $pins] pins"
-    }
-    return [expr {$sum / $count}]
-}
-
-proc top::tree_pins {root_name} {
-    set pins {}
-    foreach net [leaf_nets $root_name] {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_register $inst]} {
-                # the database's name keeps a bus bit's brackets escaped, as get_pins wants them
-                lappend pins [get_pins [$inst getName]/CLK]
-            }
-        }
-    }
-    return $pins
-}
-
 proc top::balance_register_tree {} {
     set block [ord::get_db_block]
     set root [$block findNet reg_clock]
