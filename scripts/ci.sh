@@ -56,6 +56,7 @@ mkdir -p build/ci
 run_step lock signoff lock
 run_step refmodel python3 model/dsk_model.py --self-test
 run_step xcheck make xcheck
+run_step merged_registers bash scripts/merged_registers.sh
 run_step part_bench signoff_step build/signoff/dsk_part.ci signoff/dsk_part.toml --only lock,design,bench
 run_step part_mutants signoff_step build/signoff/dsk_part.ci_mutants signoff/dsk_part.toml --only mutants -j 8
 run_step top_bench signoff_step build/signoff/dsk_top.ci signoff/dsk_top.toml --only lock,design,bench
