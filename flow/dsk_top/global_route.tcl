@@ -22,7 +22,6 @@ set_global_routing_layer_adjustment M3-M7 0.10
 # limit, after this stage's repair at the platform's 30% margin had found none left. The
 # worst were OAI22 inputs on nets of 33 to 74 loads from one placement buffer in the
 # overhead capture, whose spread wires extraction reads slower than the estimate. The repair
-# here takes a 45% margin and splits nets of more than 24 loads. The fanout limit lives in
-# this session only; the constraints that sign-off reads set none.
+# here takes a 45% margin. A fanout limit of 24 in this session as well slowed the repair to
+# about 500 nets a minute, 40 minutes for the stage, and was dropped.
 set ::env(SLEW_MARGIN) 45
-set_max_fanout 24 [current_design]
