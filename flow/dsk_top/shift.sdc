@@ -36,12 +36,3 @@ set_false_path -hold -from $answer_toggle -to [shift_data_inputs $answer_sync]
 set_false_path -hold -from $answer_held -to [shift_data_inputs $answer_taken]
 # Core reset release into its synchroniser: D carries no data in shift.
 set_false_path -hold -from $core_release -to [shift_data_inputs $release_sync]
-
-
-# Lane data into the partitions: D carries no data in shift. The project's scan flush
-# (make scan-flush-top) lists the top's inputs that reach a scan flop's SI, SE or CLK pin or
-# a scan output. lane_data is not among them, so in shift its paths end at D pins and at the
-# lane buffers' write ports, which no chain reads. Its hold at the partition pins counts
-# from scan_clk's mean arrival and missed by up to 73.6 ps at FF (sign-off of commit
-# 68c93b5, run top-route-2).
-set_false_path -hold -from [get_ports lane_data*]
