@@ -179,6 +179,11 @@ session ran to its end; each report's verdict is FAIL. The summaries stand in
    shift SS   hold -109.2 ps inside the top, -90.7 ps at lane_data into u_part0 (293 fail)
    shift FF   hold -98.8 ps at lane_data into u_part0 (982 endpoints fail)
 
+- Correction (commit 67e0149): the core clock figures above count the partitions' lane
+  registers at their lane clock's arrival, through a fault of the script. Corrected, on the
+  same folders: skew 121.9 ps at SS across the levels, insertion 608.2 ps, the partitions'
+  registers 3.2 ps from the top's on average (run top-route-3 gives the table). The two
+  sentences below are as first written.
 - The core clock across levels fails its 100 ps skew limit by far. The top's tree balances
   the partitions' pins by their views' insertion, and their registers sit 159 to 232 ps
   before the top's. This is the largest open item that sign-off, timing the partitions as
