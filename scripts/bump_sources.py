@@ -19,6 +19,11 @@ NOTCH_Y = 158.8
 # whole length, not at one point.
 PAD_POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
+# Where the grid's M9 straps of each net begin and end in y (6_final.odb of run top-route-3).
+# A pad point beyond a strap's end lies on no wire, and sign-off's ir check stops on it: the
+# top VDD pad's last point, at y = 634.4 um, stood past the VDD straps' end at 631.49 um.
+STRAP_SPAN = {"VDD": (3.39, 631.49), "VSS": (0.69, 634.19)}
+
 COLUMNS = {"VDD": 9.64, "VSS": 28.54}
 FIRST_ROW = {"VDD": 21.6, "VSS": 43.2}
 
@@ -52,8 +57,10 @@ def main():
             sys.exit(f"no bump fits for {net}")
         print(f"# {net}: {len(sites)} bumps")
         print(f"sources.{net} = [")
+        low, high = STRAP_SPAN[net]
         for x, y in sites:
-            points = ", ".join(f'["M9", {x:.2f}, {y + dy:.2f}]' for dy in PAD_POINTS)
+            on_strap = [y + dy for dy in PAD_POINTS if low <= y + dy <= high]
+            points = ", ".join(f'["M9", {x:.2f}, {point:.2f}]' for point in on_strap)
             print(f"    {points},")
         print("]")
 

@@ -132,7 +132,7 @@ sources.VDD = [
     ["M9", 9.64, 488.80], ["M9", 9.64, 492.80], ["M9", 9.64, 496.80], ["M9", 9.64, 500.80], ["M9", 9.64, 504.80],
     ["M9", 9.64, 532.00], ["M9", 9.64, 536.00], ["M9", 9.64, 540.00], ["M9", 9.64, 544.00], ["M9", 9.64, 548.00],
     ["M9", 9.64, 575.20], ["M9", 9.64, 579.20], ["M9", 9.64, 583.20], ["M9", 9.64, 587.20], ["M9", 9.64, 591.20],
-    ["M9", 9.64, 618.40], ["M9", 9.64, 622.40], ["M9", 9.64, 626.40], ["M9", 9.64, 630.40], ["M9", 9.64, 634.40],
+    ["M9", 9.64, 618.40], ["M9", 9.64, 622.40], ["M9", 9.64, 626.40], ["M9", 9.64, 630.40],
     ["M9", 52.84, 13.60], ["M9", 52.84, 17.60], ["M9", 52.84, 21.60], ["M9", 52.84, 25.60], ["M9", 52.84, 29.60],
     ["M9", 52.84, 56.80], ["M9", 52.84, 60.80], ["M9", 52.84, 64.80], ["M9", 52.84, 68.80], ["M9", 52.84, 72.80],
     ["M9", 52.84, 100.00], ["M9", 52.84, 104.00], ["M9", 52.84, 108.00], ["M9", 52.84, 112.00], ["M9", 52.84, 116.00],
@@ -147,7 +147,7 @@ sources.VDD = [
     ["M9", 52.84, 488.80], ["M9", 52.84, 492.80], ["M9", 52.84, 496.80], ["M9", 52.84, 500.80], ["M9", 52.84, 504.80],
     ["M9", 52.84, 532.00], ["M9", 52.84, 536.00], ["M9", 52.84, 540.00], ["M9", 52.84, 544.00], ["M9", 52.84, 548.00],
     ["M9", 52.84, 575.20], ["M9", 52.84, 579.20], ["M9", 52.84, 583.20], ["M9", 52.84, 587.20], ["M9", 52.84, 591.20],
-    ["M9", 52.84, 618.40], ["M9", 52.84, 622.40], ["M9", 52.84, 626.40], ["M9", 52.84, 630.40], ["M9", 52.84, 634.40],
+    ["M9", 52.84, 618.40], ["M9", 52.84, 622.40], ["M9", 52.84, 626.40], ["M9", 52.84, 630.40],
     ["M9", 96.04, 13.60], ["M9", 96.04, 17.60], ["M9", 96.04, 21.60], ["M9", 96.04, 25.60], ["M9", 96.04, 29.60],
     ["M9", 96.04, 56.80], ["M9", 96.04, 60.80], ["M9", 96.04, 64.80], ["M9", 96.04, 68.80], ["M9", 96.04, 72.80],
     ["M9", 96.04, 100.00], ["M9", 96.04, 104.00], ["M9", 96.04, 108.00], ["M9", 96.04, 112.00], ["M9", 96.04, 116.00],
@@ -162,7 +162,7 @@ sources.VDD = [
     ["M9", 96.04, 488.80], ["M9", 96.04, 492.80], ["M9", 96.04, 496.80], ["M9", 96.04, 500.80], ["M9", 96.04, 504.80],
     ["M9", 96.04, 532.00], ["M9", 96.04, 536.00], ["M9", 96.04, 540.00], ["M9", 96.04, 544.00], ["M9", 96.04, 548.00],
     ["M9", 96.04, 575.20], ["M9", 96.04, 579.20], ["M9", 96.04, 583.20], ["M9", 96.04, 587.20], ["M9", 96.04, 591.20],
-    ["M9", 96.04, 618.40], ["M9", 96.04, 622.40], ["M9", 96.04, 626.40], ["M9", 96.04, 630.40], ["M9", 96.04, 634.40],
+    ["M9", 96.04, 618.40], ["M9", 96.04, 622.40], ["M9", 96.04, 626.40], ["M9", 96.04, 630.40],
     ["M9", 139.24, 13.60], ["M9", 139.24, 17.60], ["M9", 139.24, 21.60], ["M9", 139.24, 25.60], ["M9", 139.24, 29.60],
     ["M9", 139.24, 56.80], ["M9", 139.24, 60.80], ["M9", 139.24, 64.80], ["M9", 139.24, 68.80], ["M9", 139.24, 72.80],
     ["M9", 139.24, 100.00], ["M9", 139.24, 104.00], ["M9", 139.24, 108.00], ["M9", 139.24, 112.00], ["M9", 139.24, 116.00],
