@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # MERGED REGISTERS
-# Synthesis merges a register into another that has the same next state and reset. Sign-off's
-# rtl check then found no partner for u_align.capture_col0, whose source register
-# capture_read[0] synthesis merged into read_sof (run top-route-2). This script proves each
-# merged pair equal in the RTL at every cycle from a reset state, by induction in Yosys.
+# Synthesis merges a register into another that has the same next state and reset. In the
+# top, it merged u_align.capture_read[0], the source of u_align.capture_col0, into
+# u_align.read_sof. Sign-off's rtl check named capture_col0 in run top-route-2, beside two
+# registers of the scan reorder fault; in run top-route-3, with that fault fixed, it passed.
+# This script proves each merged pair equal in the RTL at every cycle from an all-zero
+# start, their reset value, by induction in Yosys.
 # Each line of PAIRS: RTL file, module, merged register, kept register.
 # Usage: scripts/merged_registers.sh [FILE MODULE MERGED KEPT]  (one pair given on the
 # command line replaces the list, as a bad input shows).
