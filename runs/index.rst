@@ -140,6 +140,17 @@ estimated from placement. Area is the standard-cell area without macros.
      - 1 (router); sign-off DRC clean
      - 4,107
      - `Top routed to GDS, and its first whole sign-off run <top-route-2.rst>`_
+   * - top-route-3
+     - 27cc074
+     - dsk_top
+     - GDS and whole sign-off run on the partition of run part-route-3; ECO switched off
+     - -22.1 func (sign-off)
+     - -42.0
+     - -2.3 func; -48.6 shift (sign-off)
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 4,249
+     - `Top on the relaid partition, with the core tree balanced across levels <top-route-3.rst>`_
 
 Bench runs that changed the design:
 

@@ -9,17 +9,18 @@ The design has two levels:
 - `dsk_part`, the instance partition, hardened once and placed four times. It holds four lane front-ends, four two-clock 128x64 lane buffers and the core-side deskew.
 - `dsk_top`, the top, an L with the FEC decoder in its notch. It holds the four partitions, eight 64x256 instance buffers, framing, overhead capture and the register block.
 
-![dsk_top routed, commit 68c93b5 (run top-route-2); M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
+![dsk_top routed, flow of commit 27cc074 (run top-route-3); M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
 
-The routed partition is in `runs/dsk_part/final.png`.
+The routed partition (run part-route-3) is in `runs/dsk_part/final.png`.
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the plan with floorplan and clocking (`plan.rst`), the design review table (`design_review.rst`) and integration notes (`integration.rst`).
 
 ## Status
 
 The design is not signed off as a whole.
-The partition `dsk_part` is signed off: the whole `signoff run signoff/dsk_part.toml` on the routed partition of commit 5befc77 gave SIGNOFF PASS (29 checks passed, 5 not applicable), recorded in `runs/signoff.csv`.
-The top `dsk_top` is routed to GDS (commit 68c93b5, run top-route-2), and its first whole `signoff run signoff/dsk_top.toml` gave SIGNOFF FAIL (19 checks passed, 10 failed), recorded in `runs/signoff.csv`. DRC and LVS are clean. Every failed item has a row in `signoff/pending`, written after that run; no whole run has read it yet.
+The partition `dsk_part` is signed off: the whole `signoff run signoff/dsk_part.toml` on the routed partition of run part-route-3 (its `scan_clk` pin beside `core_clk`, commit dabff90) gave SIGNOFF PASS (28 checks passed, 6 not applicable), recorded in `runs/signoff.csv`.
+The top `dsk_top` is routed to GDS on that partition (flow of commit 27cc074, run top-route-3), and its whole `signoff run signoff/dsk_top.toml` gave SIGNOFF FAIL, recorded in `runs/signoff.csv`. 19 checks passed, DRC and LVS among them. `slack` and `electrical` were open under their pending rows. `ir` failed. Seven checks (equiv, rtl, gatesim, power, crossings, clocks, routing) failed only on pending rows of run top-route-2 that nothing failed under any more.
+`signoff/pending` was written again after that run: one row for each item that fails, none for the rest. No whole run has read it yet.
 The top's ECO stage is written but switched off: its routing is not solved (run top-route-2).
 
 The RTL is frozen from commit fa65f03 on; its last change is in commit edc96ef. A later RTL change needs a reason from a report, a review or a failing test. The last change, the partitions' `scan_clk` pins on the top's core tree, came from the top's clock-tree runs (`runs/top-cts-1.rst`).
@@ -31,35 +32,33 @@ Closed:
 - both benches, the latency probe, the reference model, the four-state check and the scan flush of both routed levels;
 - two-mode constraints of both levels, which pass `signoff run --early` (the top's in CI, on its global placement);
 - the partition from RTL to GDS, its views (LEF, Liberty at SS, TT and FF, one corner a session) and its sign-off;
-- the top's build from RTL to GDS, with 0 overflow in global routing and 1 violation left by detailed routing (its netlist has the scan reorder fault listed under Open);
-- the top's floorplan faults found by detailed routing: the notch's margin and the SRAM pairs' abutment (run top-grt-1), and the wall pins on the grid's via stacks (run top-route-1).
+- the top from RTL to GDS: 0 overflow in global routing and 0 violations after detailed routing (run top-route-3);
+- at the top's sign-off (run top-route-3): equivalence, `rtl`, gate-level simulation, power, crossings, clock slew, routing, DRC and LVS pass. The scan reorder fault of run top-route-2 is gone (commit 241c228);
+- the core clock's insertion across levels: 554.8 ps at SS from the top pin, limit 600 ps (flat timing).
 
-Open (the top of commit 68c93b5, run top-route-2, unless named):
+Open (the top of run top-route-3, unless named):
 
-- equivalence and gate-level simulation: the scan reorder moved a buffer that placement's repair had shared between a chain's scan_out path and `u_buffer0`'s `read_column[14]`. Sign-off's `equiv` (two registers), `rtl`, `gatesim` (7 tests) and the workload runs of `power` and `ir` fail on it. The fix and a check that no functional input changes its source are in commit 241c228; the top has not been rebuilt with them;
-- `rtl` also names `u_align.capture_col0`: synthesis merged `u_align.capture_read[0]` into `u_align.read_sof`, which has the same next state; not yet resolved;
-- func setup -32.8 ps at SS, from `u_part3/sts_offset` into `u_reg_file.local_value`; func hold -2.0 ps on one scan link;
-- shift hold at `lane_data` into `u_part0` (-73.6 ps at FF, signoff) and at 81 `fec` outputs (development run, extracted: -12.4 ps at worst). The partition with its `scan_clk` pin beside `core_clk` (branch `part-scanclk-pin`, run part-route-3) passes its own sign-off; the top on it reached global routing with `lane_data` into `u_part0` and `u_part3` at -29 to -36 ps (wires estimated);
-- data slew over 320 ps at 17 to 25 pins (worst 358 ps at the core clock mux input), and clock slew over 60 ps at TT at 40 pins;
-- 19 unlisted crossings in func (scan links between partitions, and core flops into `scan_out`), one qualified crossing into `scan_out[7]`, and rst_n into the partitions' `rst_n` pins, which the reset scheme takes for no flip-flop;
-- one M2 spacing violation at a pin of `u_buffer0/u_ram_odd.u_ram`;
-- flat timing (`make flat-timing`, both netlists and their SPEF): the core clock's skew across levels is 465.2 ps at SS and 329.2 ps at FF against 100 ps, with the partitions' registers 159 to 232 ps before the top's; insertion 608.2 ps at SS against 600 ps; setup -174.4 ps at SS on rst_n into `u_part3`'s reset synchronisers; hold -12.8 ps at FF from `u_part1` into `u_buffer1`. Summaries in `runs/dsk_top/flat-timing-excerpt.txt`. In shift the script reads `dsk_top.sdc` only, not `shift.sdc` as sign-off does;
-- the IR sum: the top's `ir` check did not run, since its workload fails on the routed netlist;
-- partition utilization is 48.3% after routing, against 48%;
-- the top has 25,783 logic cells against its 14,000 estimate (ceiling 28,000), and all levels 131,875 against about 114,000.
+- func setup -22.1 ps at SS on 4 endpoints, from `u_part3/sts_offset` into `u_reg_file.local_value`: a partition's status bit crosses the whole column to the register file in one core cycle;
+- func hold -2.3 ps at FF on one endpoint, `u_buffer0/read_data[249]` into `u_buffer0/fec_data[121]`;
+- shift hold at `lane_data` into `u_part3` and `u_part0`: -48.6 ps at FF on 711 endpoints. The two partitions' `core_clk` pins stand 41 and 57 ps after their target (the clock-tree stage's estimate), and in shift their lane registers see `scan_clk` after its mean arrival. Delay cells at the partition pins closed all 512 pins in a development run on the clock-tree database (876 cells, 10 um of legalisation at most); the flow does not have that step yet;
+- data slew at one pin at SS: 322.4 ps against 320 ps;
+- static IR drop: the `ir` check stopped on a VDD source point past the VDD straps' end (`scripts/bump_sources.py` now keeps the points on the straps; the top has not had a whole run with them). VSS drops 36.3% on two rows whose rails join the grid at one end only (y = 158.22 um east of x = 120 um, under the notch; y = 239.76 um, x = 83.5 to 103.2 um). The grid needs straps over them. The IR sum is therefore not measured;
+- flat timing (`make flat-timing`, both netlists and their SPEF, summaries in `runs/dsk_top/flat-timing-excerpt.txt`): the core clock's skew across levels is 106.8 ps at SS against 100 ps (80.6 ps at FF), from the top's registers at 409.6 ps to `u_part3`'s at 516.4 ps; setup -102.0 ps at SS on rst_n into `u_part3`'s reset synchronisers (the 800 ps bound counts the partition's own reset wire, which its view hides); shift hold -70.9 ps at FF at `lane_data` (as above) and -0.8 ps from the top into a partition;
+- the top has 26,140 logic cells against its 14,000 estimate (ceiling 28,000), and all levels 132,224 against about 114,000;
+- partition utilization is 48.4% after routing, against 48%.
 
 The table gives each figure with the commit and run that made it.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition cells | estimate 25,000 (ceiling 50,000) | 26,398 synthesized, N_CMP 32 | `make part-synth`, commit 0d9aaab, run part-synth-ncmp |
-| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized, 25,783 routed | `make top-final-reports`, commit 68c93b5, run top-route-2 |
-| SLVT share | at most 28% | partition 0%, top 8.4%, all levels 1.6% (131,875 logic cells) | `make top-final-reports`, commit 68c93b5, run top-route-2 |
-| Partition utilization | 48% | 48.3% routed (die 63.18 x 153.36 um) | `make part-route-reports`, commit 5befc77 |
-| Top channels | at most 12 um | 10.80 um partition to SRAM, 10.81 um SRAM to notch, every channel within 12 um | `make top-final-reports`, commit 68c93b5, run top-route-2 |
-| Setup and hold, top, signoff | not negative, both modes, SS/TT/FF | func setup -32.8 ps at SS (`u_part3/sts_offset` into `u_reg_file.local_value`, 6 endpoints); func hold -2.0 ps at FF (one scan link); shift hold -73.6 ps at FF (`lane_data` into `u_part0`, 381 endpoints) | signoff `slack`, commit 68c93b5, run top-route-2 |
-| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | skew 465.2 ps at SS and 329.2 ps at FF; insertion 608.2 ps at SS and 416.1 ps at FF; partitions' registers 232.4 ps (SS) before the top's on average | `make flat-timing` on the sign-off folders of commits 68c93b5 (top) and 5befc77 (partition), run top-route-2 |
-| Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 22 to 36 ps, 85 to 149 ps (SS to FF) inside the partition; flat, with the top: skew 35.6 ps and insertion 140.6 ps at SS at worst, the top's part up to 9.8 ps | `scripts/clock_report.tcl`, commit 5befc77; `make flat-timing`, run top-route-2 |
+| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized, 26,140 routed | `make top-final-reports`, run top-route-3 |
+| SLVT share | at most 28% | partition 0%, top 8.8%, all levels 1.7% (132,224 logic cells) | `make top-final-reports`, run top-route-3 |
+| Partition utilization | 48% | 48.4% routed (die 63.18 x 153.36 um) | `make part-route-reports`, run part-route-3 |
+| Top channels | at most 12 um | 10.80 um partition to SRAM, 10.81 um SRAM to notch, every channel within 12 um | `make top-final-reports`, run top-route-3 |
+| Setup and hold, top, signoff | not negative, both modes, SS/TT/FF | func setup -22.1 ps at SS (`u_part3/sts_offset` into `u_reg_file.local_value`, 4 endpoints); func hold -2.3 ps at FF (1 endpoint); shift hold -30.3, -42.8 and -48.6 ps at SS, TT and FF (`lane_data` into `u_part3` and `u_part0`, up to 711 endpoints) | signoff `slack`, run top-route-3 |
+| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | skew 106.8 ps at SS and 80.6 ps at FF; insertion 554.8 ps at SS and 371.3 ps at FF; the partitions' registers 45.9 ps (SS) after the top's on average | `make flat-timing` (commit 67e0149) on the sign-off folders of runs top-route-3 and part-route-3 |
+| Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 22 to 37 ps, 86 to 151 ps (SS to FF) inside the partition; flat, with the top: skew 37.1 ps and insertion 142.7 ps at SS at worst, the top's part up to 10.2 ps | `scripts/clock_report.tcl`, run part-route-3; `make flat-timing`, run top-route-3 |
 | Throughput, partition | at least 111.7 Gb/s | 111.87 Gb/s | signoff bench, commit 243a06d |
 | Throughput, top | at least 447.0 Gb/s | 447.58 Gb/s | signoff bench, commit edc96ef |
 | Latency to beat 1 | at most 14 core cycles | 10 cycles | `scripts/latency.sh`, commit 7f494f5 |
@@ -67,13 +66,13 @@ The table gives each figure with the commit and run that made it.
 | Mutants, partition | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | signoff mutants, bench of commit 7c13634 |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (seed 2: 27 of 30, 17 of 20) | signoff mutants, bench of commit 7c13634 |
 | Coverage | 90% lines and branches | partition 99.0% and 98.7%, top 99.5% and 99.0% | signoff coverage, commits 243a06d and 7c13634 |
-| Gray buses, routed | 200 ps spread, 800 ps to the first synchroniser | at most 44 ps and 153 ps at SS | `scripts/crossing_report.tcl`, commit 5befc77 |
-| Partition setup and hold, signed off | not negative, both modes, SS/TT/FF | setup +165 ps, hold +4 ps | signoff, commit 5befc77 |
-| Static IR drop | partition 1%, top 2%, sum 3% | partition 0.95% (signoff); top not measured by signoff (its workload fails on the routed netlist); top 1.51% by the project's own estimate | signoff `ir`, commit 5befc77; run top-grt-1 |
-| Partition DRC, LVS | clean | clean | signoff, commit 5befc77 |
-| Scan chains | every chain shifts | partition: 8 chains, 0 mismatches; top: 8 chains of 1,571 to 2,275 flops through all four partitions, 0 mismatches | `make scan-flush-part`, commit 767c673; `make scan-flush-top` on the routed top of commit 68c93b5 (run top-route-2) |
-| Top detailed routing | 0 violations | 1 after 12 passes (M2 spacing at a pin of `u_buffer0/u_ram_odd.u_ram`) | `make top-droute`, commit 7d5aaf1, run top-route-2 |
-| Top DRC, LVS, sign-off | clean, SIGNOFF PASS | LVS and DRC clean; SIGNOFF FAIL, 10 checks failed (see Open) | signoff, commit 68c93b5, run top-route-2 |
+| Gray buses, routed | 200 ps spread, 800 ps to the first synchroniser | at most 41.5 ps and 150.5 ps at SS | `scripts/crossing_report.tcl`, run part-route-3 |
+| Partition setup and hold, signed off | not negative, both modes, SS/TT/FF | setup +163.7 ps, hold +4.4 ps | signoff, run part-route-3 |
+| Static IR drop | partition 1%, top 2%, sum 3% | partition 0.995% (signoff); top: VSS 36.3% on two rows joined to the grid at one end, VDD not run (a source point past the straps' end); sum not measured | signoff `ir`, runs part-route-3 and top-route-3 |
+| Partition DRC, LVS | clean | clean | signoff, run part-route-3 |
+| Scan chains | every chain shifts | partition: 8 chains, 0 mismatches; top: 8 chains of 1,571 to 2,275 flops through all four partitions, 0 mismatches | `make scan-flush-part`, commit 767c673; `make scan-flush-top` on the routed netlists of run top-route-3 |
+| Top detailed routing | 0 violations | 0 after 9 passes | `make top-droute`, commit 27cc074, run top-route-3 |
+| Top DRC, LVS, sign-off | clean, SIGNOFF PASS | DRC and LVS clean; SIGNOFF FAIL (19 passed; slack and electrical open; ir failed; seven checks failed only on stale pending rows) | signoff, run top-route-3 |
 
 ## Build and test
 
@@ -99,6 +98,7 @@ The test command is `make ci`.
 
 - `signoff lock` (the project's copy of the locked limits);
 - the reference model's self-test and the four-state check;
+- the proof that each register pair that synthesis merged is equal in the RTL (`scripts/merged_registers.sh`, Yosys induction);
 - `signoff run --only lock,design,bench` and `--only mutants` on both levels;
 - the partition flow through global placement, with the project's floorplan and scan check and `signoff run --early` on the placed database;
 - the top's synthesis and global placement against views of the placed partition, and `signoff run --early` on it.
