@@ -141,8 +141,10 @@ control 75.0%), drc, levels, goals.
   y = 239.76 um from x = 83.5 to 103.2 um. Along the first row the drop rises evenly from
   x = 120 to 199 um: its VSS rail joins the grid at its west end only.
 
-``scripts/bump_sources.py`` keeps each pad's points on its strap since (commit on this
-record's landing); the VSS rows need a change of the grid.
+``scripts/bump_sources.py`` keeps each pad's points on its strap since (commit ada1a0c).
+``signoff run signoff/dsk_top.toml --only ir -j 8 --out build/signoff/top_ir_try`` on the
+same layout, 15 minutes: VDD 1.51% (10.6 mV, limit 2%) at ``u_part1``; VSS 36.3% as above.
+The VSS rows need a change of the grid.
 
 Routed reports
 --------------
