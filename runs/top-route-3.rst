@@ -144,7 +144,8 @@ control 75.0%), drc, levels, goals.
 ``scripts/bump_sources.py`` keeps each pad's points on its strap since (commit ada1a0c).
 ``signoff run signoff/dsk_top.toml --only ir -j 8 --out build/signoff/top_ir_try`` on the
 same layout, 15 minutes: VDD 1.51% (10.6 mV, limit 2%) at ``u_part1``; VSS 36.3% as above.
-The VSS rows need a change of the grid.
+The VSS rows need a change of the grid. ``make ir-sum`` on that run and the partition's:
+VDD 0.995% + 1.508% = 2.502% (limit 3%), VSS 0.974% + 36.339% = 37.313%.
 
 Routed reports
 --------------

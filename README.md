@@ -42,7 +42,7 @@ Open (the top of run top-route-3, unless named):
 - func hold -2.3 ps at FF on one endpoint, `u_buffer0/read_data[249]` into `u_buffer0/fec_data[121]`;
 - shift hold at `lane_data` into `u_part3` and `u_part0`: -48.6 ps at FF on 711 endpoints. The two partitions' `core_clk` pins stand 41 and 57 ps after their target (the clock-tree stage's estimate), and in shift their lane registers see `scan_clk` after its mean arrival. Delay cells at the partition pins closed all 512 pins in a development run on the clock-tree database (876 cells, 10 um of legalisation at most); the flow does not have that step yet;
 - data slew at one pin at SS: 322.4 ps against 320 ps;
-- static IR drop: in the whole run, the `ir` check stopped on a VDD source point past the VDD straps' end. `scripts/bump_sources.py` now keeps the points on the straps, and `signoff run --only ir` with them gives VDD 1.51% (limit 2%). VSS drops 36.3% on two rows whose rails join the grid at one end only (y = 158.22 um east of x = 120 um, under the notch; y = 239.76 um, x = 83.5 to 103.2 um). The grid needs straps over them. The IR sum is therefore not measured;
+- static IR drop: in the whole run, the `ir` check stopped on a VDD source point past the VDD straps' end. `scripts/bump_sources.py` now keeps the points on the straps, and `signoff run --only ir` with them gives VDD 1.51% (limit 2%). VSS drops 36.3% on two rows whose rails join the grid at one end only (y = 158.22 um east of x = 120 um, under the notch; y = 239.76 um, x = 83.5 to 103.2 um). The grid needs straps over them. The IR sum across levels (`make ir-sum` on that partial run and the partition's run): VDD 2.50% (limit 3%), VSS 37.3%;
 - flat timing (`make flat-timing`, both netlists and their SPEF, summaries in `runs/dsk_top/flat-timing-excerpt.txt`): the core clock's skew across levels is 106.8 ps at SS against 100 ps (80.6 ps at FF), from the top's registers at 409.6 ps to `u_part3`'s at 516.4 ps; setup -102.0 ps at SS on rst_n into `u_part3`'s reset synchronisers (the 800 ps bound counts the partition's own reset wire, which its view hides); shift hold -70.9 ps at FF at `lane_data` (as above) and -0.8 ps from the top into a partition;
 - the top has 26,140 logic cells against its 14,000 estimate (ceiling 28,000), and all levels 132,224 against about 114,000;
 - partition utilization is 48.4% after routing, against 48%.
@@ -68,7 +68,7 @@ The table gives each figure with the commit and run that made it.
 | Coverage | 90% lines and branches | partition 99.0% and 98.7%, top 99.5% and 99.0% | signoff coverage, commits 243a06d and 7c13634 |
 | Gray buses, routed | 200 ps spread, 800 ps to the first synchroniser | at most 41.5 ps and 150.5 ps at SS | `scripts/crossing_report.tcl`, run part-route-3 |
 | Partition setup and hold, signed off | not negative, both modes, SS/TT/FF | setup +163.7 ps, hold +4.4 ps | signoff, run part-route-3 |
-| Static IR drop | partition 1%, top 2%, sum 3% | partition 0.995% (signoff); top: VDD 1.51%, VSS 36.3% on two rows joined to the grid at one end; sum not measured | signoff `ir`, runs part-route-3 and top-route-3 (the top's VDD from `signoff run --only ir` with the corrected sources) |
+| Static IR drop | partition 1%, top 2%, sum 3% | partition 0.995% (signoff); top: VDD 1.51%, VSS 36.3% on two rows joined to the grid at one end; sum VDD 2.50%, VSS 37.3% (`make ir-sum`) | signoff `ir`, runs part-route-3 and top-route-3 (the top's VDD from `signoff run --only ir` with the corrected sources) |
 | Partition DRC, LVS | clean | clean | signoff, run part-route-3 |
 | Scan chains | every chain shifts | partition: 8 chains, 0 mismatches; top: 8 chains of 1,571 to 2,275 flops through all four partitions, 0 mismatches | `make scan-flush-part`, commit 767c673; `make scan-flush-top` on the routed netlists of run top-route-3 |
 | Top detailed routing | 0 violations | 0 after 9 passes | `make top-droute`, commit 27cc074, run top-route-3 |
