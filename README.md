@@ -33,7 +33,7 @@ Closed:
 - two-mode constraints of both levels, which pass `signoff run --early` (the top's in CI, on its global placement);
 - the partition from RTL to GDS, its views (LEF, Liberty at SS, TT and FF, one corner a session) and its sign-off;
 - the top from RTL to GDS: 0 overflow in global routing and 0 violations after detailed routing (run top-route-3);
-- at the top's sign-off (run top-route-3): equivalence, `rtl`, gate-level simulation, power, crossings, clock slew, routing, DRC and LVS pass. The scan reorder fault of run top-route-2 is gone (commit 241c228);
+- at the top's sign-off (run top-route-3): DRC and LVS pass. Equivalence, `rtl`, gate-level simulation, power, crossings, clocks and routing have no failing item of their own: each check failed only on a stale pending row of run top-route-2, and the rewritten `signoff/pending` drops those rows. The scan reorder fault of run top-route-2 is gone (commit 241c228);
 - the core clock's insertion across levels: 554.8 ps at SS from the top pin, limit 600 ps (flat timing).
 
 Open (the top of run top-route-3, unless named):
