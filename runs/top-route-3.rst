@@ -147,6 +147,11 @@ same layout, 15 minutes: VDD 1.51% (10.6 mV, limit 2%) at ``u_part1``; VSS 36.3%
 The VSS rows need a change of the grid. ``make ir-sum`` on that run and the partition's:
 VDD 0.995% + 1.508% = 2.502% (limit 3%), VSS 0.974% + 36.339% = 37.313%.
 
+``signoff/pending`` was written again after the run. ``signoff run --only
+equiv,crossings,clocks,routing,slack,electrical -j 6`` on the same layout read it: SIGNOFF
+PARTIAL, equiv, crossings, clocks and routing passed, slack and electrical open under their
+rows.
+
 Routed reports
 --------------
 

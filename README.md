@@ -20,7 +20,7 @@ The documents are in `doc/`: the specification (`spec.rst`), the interface (`int
 The design is not signed off as a whole.
 The partition `dsk_part` is signed off: the whole `signoff run signoff/dsk_part.toml` on the routed partition of run part-route-3 (its `scan_clk` pin beside `core_clk`, commit dabff90) gave SIGNOFF PASS (28 checks passed, 6 not applicable), recorded in `runs/signoff.csv`.
 The top `dsk_top` is routed to GDS on that partition (flow of commit 27cc074, run top-route-3), and its whole `signoff run signoff/dsk_top.toml` gave SIGNOFF FAIL, recorded in `runs/signoff.csv`. 19 checks passed, DRC and LVS among them. `slack` and `electrical` were open under their pending rows. `ir` failed. Seven checks (equiv, rtl, gatesim, power, crossings, clocks, routing) failed only on pending rows of run top-route-2 that nothing failed under any more.
-`signoff/pending` was written again after that run: one row for each item that fails, none for the rest. No whole run has read it yet.
+`signoff/pending` was written again after that run: one row for each item that fails, none for the rest. No whole run has read it yet. `signoff run --only equiv,crossings,clocks,routing,slack,electrical` on the same layout read it: SIGNOFF PARTIAL, 4 passed, slack and electrical open.
 The top's ECO stage is written but switched off: its routing is not solved (run top-route-2).
 
 The RTL is frozen from commit fa65f03 on; its last change is in commit edc96ef. A later RTL change needs a reason from a report, a review or a failing test. The last change, the partitions' `scan_clk` pins on the top's core tree, came from the top's clock-tree runs (`runs/top-cts-1.rst`).
