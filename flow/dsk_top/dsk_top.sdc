@@ -141,13 +141,15 @@ if {$mode ne "shift"} {
 # In the flow, both clock sets run, and the ports also take shift's earliest times from
 # scan_clk. Repair then sees the hold checks that shift makes at the ports. Only -min is
 # given: shift's setup at the ports has over 4 ns to spare. scan_en, test_mode and scan_out
-# count from scan_clk already. lane_data stays out: its 1,024 pins asked for 3,100 delay
-# cells, and 137 of them found no place in the 1.6 um strip west of the partitions.
+# count from scan_clk already. lane_data's misses get delay cells at the partition pins in
+# the clock-tree stage, ahead of the stock repair: left to the stock repair, its 1,024 pins
+# once asked for 3,100 delay cells, and 137 of them found no place in the 1.6 um strip west
+# of the partitions.
 if {$mode eq "flow"} {
     set shift_only_inputs {}
     foreach port [all_inputs -no_clocks] {
         set name [get_name $port]
-        if {$name ni {scan_en test_mode} && ![string match lane_data* $name]} {
+        if {$name ni {scan_en test_mode}} {
             lappend shift_only_inputs $port
         }
     }

@@ -100,3 +100,52 @@ proc notch_keepout {} {
 }
 
 notch_keepout
+
+# SUPPLY KEEP-OUTS
+# Two kinds of row have a VSS rail that joins the grid at one end only. In the routed top of
+# run top-route-3, sign-off's drop was 36.3% on them:
+# - the rows in the 2.16 um gap between an instance's two stacked SRAMs, over the SRAMs'
+#   width: the top grid's M5 straps stop at the SRAMs' halo, and no M6 strap crosses the gap,
+#   so the rails reach the grid only through 20 um of M2 at each end;
+# - the foot's top row east of the notch: pdngen gives its top rail no M2 followpin there,
+#   so the M5 straps have nothing to join, and the M1 rail alone carries the current from the
+#   notch's corner.
+# Hard placement blockages keep logic cells off both. Taps and fill carry no current.
+proc blockage_um {x0 y0 x1 y1} {
+    set box [odb::dbBlockage_create $::block [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+        [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
+    return $box
+}
+
+proc supply_keepouts {pairs} {
+    set halo_x $::env(MACRO_ROWS_HALO_X)
+    set count 0
+    foreach {south north} $pairs {
+        set south_box [$south getBBox]
+        set north_box [$north getBBox]
+        blockage_um [expr {[microns [$south_box xMin]] - $halo_x}] [microns [$south_box yMax]] \
+            [expr {[microns [$south_box xMax]] + $halo_x}] [microns [$north_box yMin]]
+        incr count
+    }
+    set points [[$::block getDieAreaPolygon] getPoints]
+    set xs {}
+    set ys {}
+    for {set index 0} {$index < [$points size]} {incr index} {
+        lappend xs [[$points get $index] getX]
+        lappend ys [[$points get $index] getY]
+    }
+    lassign [lsort -unique -integer $xs] - notch_x east
+    lassign [lsort -unique -integer $ys] - floor_y -
+    set margin $::env(TOP_CORE_MARGIN)
+    set row_height 0.270
+    set foot_top [expr {[microns $floor_y] - $margin}]
+    blockage_um [expr {[microns $notch_x] - $margin}] [expr {$foot_top - $row_height}] \
+        [expr {[microns $east] - $margin}] $foot_top
+    utl::info FLW 907 "macros: placement blockages between $count SRAM pairs and on the foot's top row east of the notch."
+}
+
+set stacked {}
+for {set index 0} {$index < 4} {incr index} {
+    lappend stacked {*}$pair($index)
+}
+supply_keepouts $stacked

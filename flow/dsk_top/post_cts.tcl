@@ -324,8 +324,82 @@ proc top::feed_partition_clocks {master step_um} {
     }
 }
 
+# CORE TREE DELAY
+# The feed to the far partitions cannot reach their target. In the routed top of run
+# top-route-3 (SS, extracted), the mux's output took the clock at 153 ps, the top registers'
+# mean at 468 ps, and the pins of u_part0 and u_part3 at 351 and 365 ps: 198 and 212 ps of
+# buffered M5 wire over 190 to 240 um, 52 and 66 ps after their target. Flat timing then read
+# 106.8 ps of skew across levels (limit 100 ps) from the top's earliest register to u_part3's
+# latest, and shift hold at lane_data into u_part3 and u_part0 missed by 49 ps. Clock buffers
+# between the mux and the register tree's root delay every top register and SRAM alike, until
+# the latest partition pin stands within 15 ps of the target. The top's own spread (74 ps)
+# then bounds the skew, and its latest register stays under the partitions' latest plus 15 ps,
+# inside the insertion limit. Port budgets count from a top register, so they move with it.
+proc top::core_tree_loads {root feed_inst} {
+    set loads {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $feed_inst} {
+            continue
+        }
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {![llength $loads]} {
+        error "the core clock mux's net drives nothing but the partition feed"
+    }
+    return $loads
+}
+
+proc top::partition_lateness {insertion} {
+    set top_mean [mean_arrival [tree_pins core_clock]]
+    set target [expr {$top_mean - $insertion}]
+    set latest ""
+    foreach partition [instances_of dsk_part] {
+        set arrival [late_arrival [get_pins [$partition getName]/core_clk]]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return [list [expr {$latest - $target}] $top_mean $latest]
+}
+
+proc top::delay_core_tree {master_name most} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set root [$block findNet core_clock]
+    set feed_inst [$block findInst partition_clock_root]
+    if {$feed_inst eq "NULL"} {
+        error "no partition_clock_root buffer on the core clock mux's net"
+    }
+    lassign [centre [[driver_of $root] getInst]] x y
+    set insertion [partition_insertion]
+    set added 0
+    while {1} {
+        estimate_parasitics -placement
+        lassign [partition_lateness $insertion] lateness top_mean latest
+        utl::info FLW 978 [format "Core tree: %d delay buffers, top registers' mean %.1f ps, latest partition pin %.1f ps, %.1f ps after its target." \
+            $added $top_mean $latest $lateness]
+        if {$lateness <= 15.0 || $added >= $most} {
+            break
+        }
+        insert_buffer -buffer_cell $master_name -load_pins [core_tree_loads $root $feed_inst] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name core_tree_delay_$added -net_name core_tree_delay_net_$added
+        # the new buffer drives the old loads; its net is a clock net
+        foreach iterm [$root getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $feed_inst} {
+                [[[$iterm getInst] getFirstOutput] getNet] setSigType CLOCK
+            }
+        }
+        incr added
+    }
+    if {$lateness > 15.0} {
+        utl::warn FLW 979 [format "The latest partition pin stays %.1f ps after its target after %d delay buffers." $lateness $added]
+    }
+}
+
 top::feed_partition_clocks BUFx16f_ASAP7_75t_L 80.0
-top::balance_partition_clocks BUFx12_ASAP7_75t_L 6
+top::delay_core_tree BUFx12_ASAP7_75t_L 4
+top::balance_partition_clocks BUFx12_ASAP7_75t_L 8
 top::attach_partition_scan_clocks
 
 # The constraints are not read again: OpenSTA cannot replace an input delay with a reference
@@ -505,6 +579,11 @@ set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
 
 # The partitions' rst_n pins first, so that the stock repair spends no pass on them.
 top::mend_hold $hold_margin 4 u_part*/rst_n
+
+# lane_data's shift hold next, with delay cells at the partition pins. In a development run
+# on the clock-tree database of run top-route-3, 876 cells closed all 512 missing pins of
+# u_part0 and u_part3, with legalisation under 10 um and setup unchanged.
+top::mend_hold $hold_margin 4 u_part*/lane_data*
 
 # On one scan link, the stock hold repair once added 3,000 buffers in 3,400 passes without
 # moving its slack. Its passes are capped; the endpoints it leaves get delay cells of their
