@@ -239,7 +239,9 @@ estimate_parasitics -placement
 # registers take its view's max_clock_tree_path after its pin (169.5 ps at SS for the
 # partition of run part-route-3). A pin earlier than the top registers' mean arrival less
 # that insertion gets clock buffers in front of it, beside the pin, one at a time, until it
-# is within 10 ps of that target. A late pin is left as it is, and the log says so.
+# is within 20 ps of that target: a BUFx12 with its wire adds about 40 ps at SS, so that
+# the pin ends within half a buffer of the target. A late pin is left as it is, and the log
+# says so.
 proc top::partition_insertion {} {
     set path [file join $::env(TOP_PART_VIEWS) dsk_part_ss.lib]
     set channel [open $path r]
@@ -285,7 +287,7 @@ proc top::balance_partition_clocks {master_name most} {
         set before [late_arrival [get_pins $name/core_clk]]
         set arrival $before
         set added 0
-        while {$arrival < $target - 10.0 && $added < $most} {
+        while {$arrival < $target - 20.0 && $added < $most} {
             estimate_parasitics -placement
             insert_buffer -buffer_cell $master_name -load_pins [get_pins $name/core_clk] \
                 -location [list $x $y] -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_delay_net_$added
@@ -295,7 +297,7 @@ proc top::balance_partition_clocks {master_name most} {
             set arrival [late_arrival [get_pins $name/core_clk]]
             incr added
         }
-        if {$arrival > $target + 10.0} {
+        if {$arrival > $target + 20.0} {
             utl::warn FLW 976 [format "%s/core_clk arrives at %.1f ps, %.1f ps after its target." $name $arrival [expr {$arrival - $target}]]
         }
         utl::info FLW 975 [format "%s/core_clk: %d buffers, arrival %.1f ps before, %.1f ps after, target %.1f ps." \
