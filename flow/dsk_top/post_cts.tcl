@@ -334,9 +334,13 @@ proc top::feed_partition_clocks {master step_um} {
 # 106.8 ps of skew across levels (limit 100 ps) from the top's earliest register to u_part3's
 # latest, and shift hold at lane_data into u_part3 and u_part0 missed by 49 ps. Clock buffers
 # between the mux and the register tree's root delay every top register and SRAM alike, until
-# the latest partition pin stands within 15 ps of the target. The top's own spread (74 ps)
-# then bounds the skew, and its latest register stays under the partitions' latest plus 15 ps,
-# inside the insertion limit. Port budgets count from a top register, so they move with it.
+# the latest partition pin stands within 30 ps of the target. The top's registers spread over
+# 74 ps about their mean (routed, flat timing), a partition's over 11 ps. Skew across levels
+# is least once the top's latest register meets the partitions' latest, with a partition's
+# mean some 30 ps after the top's; each further buffer only adds insertion (limit 600 ps).
+# In a development run on the clock-tree database of run top-route-3, each BUFx12 added
+# 23 ps to the top's mean at SS (wires estimated), and two of them left the latest pin
+# 21 ps after its target. Port budgets count from a top register, so they move with it.
 proc top::core_tree_loads {root feed_inst} {
     set loads {}
     foreach iterm [$root getITerms] {
@@ -380,7 +384,7 @@ proc top::delay_core_tree {master_name most} {
         lassign [partition_lateness $insertion] lateness top_mean latest
         utl::info FLW 978 [format "Core tree: %d delay buffers, top registers' mean %.1f ps, latest partition pin %.1f ps, %.1f ps after its target." \
             $added $top_mean $latest $lateness]
-        if {$lateness <= 15.0 || $added >= $most} {
+        if {$lateness <= 30.0 || $added >= $most} {
             break
         }
         insert_buffer -buffer_cell $master_name -load_pins [core_tree_loads $root $feed_inst] \
@@ -394,7 +398,7 @@ proc top::delay_core_tree {master_name most} {
         }
         incr added
     }
-    if {$lateness > 15.0} {
+    if {$lateness > 30.0} {
         utl::warn FLW 979 [format "The latest partition pin stays %.1f ps after its target after %d delay buffers." $lateness $added]
     }
 }
