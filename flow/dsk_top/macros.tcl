@@ -110,22 +110,50 @@ notch_keepout
 # - the foot's top row east of the notch: pdngen gives its top rail no M2 followpin there,
 #   so the M5 straps have nothing to join, and the M1 rail alone carries the current from the
 #   notch's corner.
-# Hard placement blockages keep logic cells off both. Taps and fill carry no current.
-proc blockage_um {x0 y0 x1 y1} {
-    set box [odb::dbBlockage_create $::block [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
-        [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
-    return $box
+# Those rows are cut here, before the taps: placement blockages over them left taps and an
+# end cap outside every row, and detailed placement stopped (DPL-0033).
+proc cut_rows_in {x0 y0 x1 y1} {
+    set cut 0
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+            continue
+        }
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_y [$box yMin]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        odb::dbRow_destroy $row
+        # the sites west of the box, and those east of it, on the row's own grid
+        set west_sites [expr {($x0 - $row_x0) / $step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $::block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $west_sites $step
+        }
+        set east_x [expr {$row_x0 + (($x1 - $row_x0 + $step - 1) / $step) * $step}]
+        set east_sites [expr {($row_x1 - $east_x) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $::block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+        }
+        incr cut
+    }
+    return $cut
+}
+
+proc um_to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
 }
 
 proc supply_keepouts {pairs} {
     set halo_x $::env(MACRO_ROWS_HALO_X)
-    set count 0
+    set cut 0
     foreach {south north} $pairs {
         set south_box [$south getBBox]
         set north_box [$north getBBox]
-        blockage_um [expr {[microns [$south_box xMin]] - $halo_x}] [microns [$south_box yMax]] \
-            [expr {[microns [$south_box xMax]] + $halo_x}] [microns [$north_box yMin]]
-        incr count
+        incr cut [cut_rows_in [expr {[$south_box xMin] - [um_to_dbu $halo_x]}] [$south_box yMax] \
+            [expr {[$south_box xMax] + [um_to_dbu $halo_x]}] [$north_box yMin]]
     }
     set points [[$::block getDieAreaPolygon] getPoints]
     set xs {}
@@ -136,12 +164,14 @@ proc supply_keepouts {pairs} {
     }
     lassign [lsort -unique -integer $xs] - notch_x east
     lassign [lsort -unique -integer $ys] - floor_y -
-    set margin $::env(TOP_CORE_MARGIN)
-    set row_height 0.270
-    set foot_top [expr {[microns $floor_y] - $margin}]
-    blockage_um [expr {[microns $notch_x] - $margin}] [expr {$foot_top - $row_height}] \
-        [expr {[microns $east] - $margin}] $foot_top
-    utl::info FLW 907 "macros: placement blockages between $count SRAM pairs and on the foot's top row east of the notch."
+    set margin [um_to_dbu $::env(TOP_CORE_MARGIN)]
+    set row_height [um_to_dbu 0.270]
+    set foot_top [expr {$floor_y - $margin}]
+    incr cut [cut_rows_in [expr {$notch_x - $margin}] [expr {$foot_top - $row_height}] $east $foot_top]
+    if {$cut == 0} {
+        utl::error FLW 908 "macros: no row lies in the SRAM gaps or on the foot's top row east of the notch"
+    }
+    utl::info FLW 907 "macros: $cut rows cut in the gaps between stacked SRAMs and on the foot's top row east of the notch."
 }
 
 set stacked {}
