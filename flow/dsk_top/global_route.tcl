@@ -14,6 +14,18 @@ if {[info commands ::top_stock_repair_timing_helper] eq ""} {
 # vertical, in the channel west of u_buffer1's SRAMs: its 512 read data nets run down to the
 # foot, where fec1 leaves on the notch floor. The channel has few cells, so the vertical
 # layers there keep 10% for pin access.
+# The stock stage legalises its repair buffers with the placer's default reach, 500 sites and
+# 100 rows (27 um each way). At commit 11caca0, one long-wire buffer (wire16554) found no site
+# within it and the stage stopped (DPL-0036): the repair puts buffers along a wire's route,
+# over a partition too, whose interior lies up to 32 um from a row. The stage's placer reaches
+# 80 um across and 160 um along the rows (1,481 sites, 592 rows).
+if {[info commands ::top_stock_detailed_placement] eq ""} {
+    rename ::detailed_placement ::top_stock_detailed_placement
+    proc ::detailed_placement {args} {
+        ::top_stock_detailed_placement -max_displacement {80 160} {*}$args
+    }
+}
+
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M7 0.10
 
