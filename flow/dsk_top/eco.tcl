@@ -1,7 +1,14 @@
 source $::env(TOP_FLOW_DIR)/clock_common.tcl
 
 # ECO ON THE ROUTED TOP
-# Runs before the fill cells, on the routed database. Its edits:
+# Runs before the fill cells, on the routed database. Its first edit needs no routing:
+# - hold by a slower flavour of the launching register (LVT to RVT, SLVT to LVT), where its
+#   setup leaves room. The flavours share footprint and pins, so the wires stay as they are.
+#   Sign-off of run top-route-4 missed hold at FF by 2.1 ps on one scan link,
+#   u_buffer1/read_data[80] QN into u_buffer1/read_data[116] SI. In a development run on
+#   that layout with sign-off's parasitics, the launching flop as SDFHx1_ASAP7_75t_R read
+#   +7.3 ps there, and its paths kept over 500 ps of setup at SS.
+# The edits below need routing, and are switched off:
 # - setup by sizing alone, with 10 ps of margin, from parasitics extracted on the routed
 #   database;
 # - hold by delay cells in front of each endpoint that misses at either corner under the
@@ -19,6 +26,10 @@ namespace eval top {
     # detailed routing that followed took 13 minutes at 4 threads for 20% of its first pass
     # (10 violations, 15.4 GB) and was stopped.
     variable enabled 0
+    # Hold slack that a register swap leaves at the fast corner, ps; setup slack at the slow
+    # corner that the launching register's paths keep, ps
+    variable swap_hold_margin 5.0
+    variable swap_setup_reserve 50.0
     # Hold slack that each endpoint keeps at either corner, ps, and the rounds of delay
     # cells that it may take
     variable hold_margin 3.0
@@ -220,6 +231,93 @@ proc top::place_new_cells {} {
     }
 }
 
+# HOLD BY A SLOWER REGISTER
+# The slower flavour of a master, or "" for none: the platform names its flavours _SL, _L, _R
+proc top::slower_master {name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            return [string range $name 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+# Worst setup slack at the slow corner of the paths through a cell's outputs and into its
+# inputs, ps
+proc top::cell_setup_slack {inst_name} {
+    set cell [get_cells $inst_name]
+    set worst 1e6
+    foreach direction {output input} {
+        set pins [get_pins -of_objects $cell -filter "direction==$direction"]
+        if {$direction eq "output"} {
+            set paths [find_timing_paths -path_delay max -corner slow -through $pins]
+        } else {
+            set paths [find_timing_paths -path_delay max -corner slow -to $pins]
+        }
+        foreach path $paths {
+            set slack [get_property $path slack]
+            if {$slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# Each endpoint that misses hold at the fast corner by the margin: the register that launches
+# its worst path takes its slower flavour, if the register's setup keeps the reserve. Returns
+# the names of the swapped cells.
+proc top::swap_for_hold {} {
+    variable swap_hold_margin
+    variable swap_setup_reserve
+    set block [ord::get_db_block]
+    set swapped {}
+    # A path object lives only until the next search: its fields are read first.
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $swap_hold_margin \
+            -group_path_count 10000 -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set start [get_property $path startpoint]
+        # a path from an input port has no launching register
+        if {[catch {get_full_name [get_cells -of_objects $start]} launch_name]} {
+            set launch_name ""
+        }
+        lappend misses [list $endpoint $launch_name [get_property $path slack]]
+    }
+    foreach miss $misses {
+        lassign $miss endpoint launch_name before
+        if {$launch_name eq ""} {
+            utl::warn FLW 965 "eco: hold at $endpoint: it starts at a port."
+            continue
+        }
+        set inst [$block findInst $launch_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $launch_name]]
+        }
+        if {$inst eq "NULL" || ![is_register $inst] || $launch_name in $swapped} {
+            utl::warn FLW 965 "eco: hold at $endpoint: its launch $launch_name takes no swap."
+            continue
+        }
+        set slower [slower_master [[$inst getMaster] getName]]
+        set master [expr {$slower eq "" ? "NULL" : [[ord::get_db] findMaster $slower]}]
+        if {$master eq "NULL"} {
+            utl::warn FLW 965 "eco: hold at $endpoint: $launch_name has no slower flavour."
+            continue
+        }
+        set setup [cell_setup_slack $launch_name]
+        if {$setup < $swap_setup_reserve} {
+            utl::warn FLW 965 "eco: hold at $endpoint: $launch_name has $setup ps of setup, under the reserve."
+            continue
+        }
+        set old [[$inst getMaster] getName]
+        $inst swapMaster $master
+        lappend swapped $launch_name
+        utl::info FLW 966 [format "eco: hold at %s, %.1f ps: %s from %s to %s." $endpoint $before $launch_name $old $slower]
+    }
+    utl::info FLW 967 "eco: [llength $swapped] registers swapped to a slower flavour for hold."
+    return $swapped
+}
+
 # GLOBAL ROUTES
 # The routed database keeps each net's global route as guides. In incremental mode, global
 # routing takes those, and routes again only the nets that the edits touch. The flow's layers
@@ -235,13 +333,14 @@ proc top::start_incremental_routing {} {
 
 proc top::routed_eco {} {
     variable enabled
-    if {!$enabled} {
-        utl::warn FLW 964 "eco: switched off; the routed database stays as it is."
-        return
-    }
     set block [ord::get_db_block]
     # The extraction comes before any edit, while every wire still matches its net.
     read_routed_parasitics
+    swap_for_hold
+    if {!$enabled} {
+        utl::warn FLW 964 "eco: edits that need routing are switched off."
+        return
+    }
     start_incremental_routing
     set touched [size_for_setup]
     lappend touched {*}[mend_routed_hold HB4xp67_ASAP7_75t_L]
