@@ -18,7 +18,7 @@ if {[info commands ::top_stock_repair_timing_helper] eq ""} {
 # 100 rows (27 um each way). At commit 11caca0, one long-wire buffer (wire16554) found no site
 # within it and the stage stopped (DPL-0036): the repair puts buffers along a wire's route,
 # over a partition too, whose interior lies up to 32 um from a row. The stage's placer reaches
-# 80 um across and 160 um along the rows (1,481 sites, 592 rows).
+# 80 um along the rows and 160 um across them (1,481 sites, 592 rows).
 if {[info commands ::top_stock_detailed_placement] eq ""} {
     rename ::detailed_placement ::top_stock_detailed_placement
     proc ::detailed_placement {args} {
