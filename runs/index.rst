@@ -151,6 +151,17 @@ estimated from placement. Area is the standard-cell area without macros.
      - 0 (router); sign-off DRC clean
      - 4,249
      - `Top on the relaid partition, with the core tree balanced across levels <top-route-3.rst>`_
+   * - top-route-4
+     - c544fe0
+     - dsk_top
+     - GDS and whole sign-off run on the partition of run part-route-3; the ECO stage ran once (commit 6b38892) and is switched off
+     - +31.1 func (sign-off)
+     - 0
+     - -2.1 func and shift, one endpoint (sign-off)
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 4,360
+     - `Top with the core tree delayed to the far partitions, lane_data mended and the rails cut <top-route-4.rst>`_
 
 Bench runs that changed the design:
 

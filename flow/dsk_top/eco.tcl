@@ -1,7 +1,8 @@
 source $::env(TOP_FLOW_DIR)/clock_common.tcl
 
 # ECO ON THE ROUTED TOP
-# Runs before the fill cells, on the routed database. Its first edit needs no routing:
+# Runs before the fill cells, on the routed database. Both kinds of edit are switched off
+# (below). The first needs no routing:
 # - hold by a slower flavour of the launching register (LVT to RVT, SLVT to LVT), where its
 #   setup leaves room. The flavours share footprint and pins, so the wires stay as they are.
 #   Sign-off of run top-route-4 missed hold at FF by 2.1 ps on one scan link,
@@ -26,6 +27,14 @@ namespace eval top {
     # detailed routing that followed took 13 minutes at 4 threads for 20% of its first pass
     # (10 violations, 15.4 GB) and was stopped.
     variable enabled 0
+    # The register swap is switched off too. Run top-route-4 ran it once (commit 6b38892):
+    # five flops became RVT, and the whole sign-off of that layout passed slack, but failed
+    # lvs (5 wires on M2 missing from the GDS) and routing (3,800 spacing violations on M2 to
+    # M7), which the layout before the stage passed. The flavours' LEFs differ only in their
+    # implant layers. The stage's RCX extraction rewrote the routed wires: net _00812_ had 150
+    # entries in its wire before the stage and 58 after, with the same 25 vias. The swap needs
+    # parasitics that leave the wires alone before it is switched on again.
+    variable swap_enabled 0
     # Hold slack that a register swap leaves at the fast corner, ps; setup slack at the slow
     # corner that the launching register's paths keep, ps
     variable swap_hold_margin 5.0
@@ -333,10 +342,17 @@ proc top::start_incremental_routing {} {
 
 proc top::routed_eco {} {
     variable enabled
+    variable swap_enabled
     set block [ord::get_db_block]
+    if {!$swap_enabled && !$enabled} {
+        utl::warn FLW 964 "eco: switched off; the routed database stays as it is."
+        return
+    }
     # The extraction comes before any edit, while every wire still matches its net.
     read_routed_parasitics
-    swap_for_hold
+    if {$swap_enabled} {
+        swap_for_hold
+    }
     if {!$enabled} {
         utl::warn FLW 964 "eco: edits that need routing are switched off."
         return

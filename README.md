@@ -9,7 +9,7 @@ The design has two levels:
 - `dsk_part`, the instance partition, hardened once and placed four times. It holds four lane front-ends, four two-clock 128x64 lane buffers and the core-side deskew.
 - `dsk_top`, the top, an L with the FEC decoder in its notch. It holds the four partitions, eight 64x256 instance buffers, framing, overhead capture and the register block.
 
-![dsk_top routed, flow of commit 27cc074 (run top-route-3); M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
+![dsk_top routed, flow of commit c544fe0 (run top-route-4); M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
 
 The routed partition (run part-route-3) is in `runs/dsk_part/final.png`.
 
@@ -19,9 +19,10 @@ The documents are in `doc/`: the specification (`spec.rst`), the interface (`int
 
 The design is not signed off as a whole.
 The partition `dsk_part` is signed off: the whole `signoff run signoff/dsk_part.toml` on the routed partition of run part-route-3 (its `scan_clk` pin beside `core_clk`, commit dabff90) gave SIGNOFF PASS (28 checks passed, 6 not applicable), recorded in `runs/signoff.csv`.
-The top `dsk_top` is routed to GDS on that partition (flow of commit 27cc074, run top-route-3), and its whole `signoff run signoff/dsk_top.toml` gave SIGNOFF FAIL, recorded in `runs/signoff.csv`. 19 checks passed, DRC and LVS among them. `slack` and `electrical` were open under their pending rows. `ir` failed. Seven checks (equiv, rtl, gatesim, power, crossings, clocks, routing) failed only on pending rows of run top-route-2 that nothing failed under any more.
-`signoff/pending` was written again after that run: one row for each item that fails, none for the rest. No whole run has read it yet. `signoff run --only equiv,crossings,clocks,routing,slack,electrical` on the same layout read it: SIGNOFF PARTIAL, 4 passed, slack and electrical open.
-The top's ECO stage is written but switched off: its routing is not solved (run top-route-2).
+The top `dsk_top` is routed to GDS on that partition (flow of commit c544fe0, run top-route-4). Its whole `signoff run signoff/dsk_top.toml`, which read an empty `signoff/pending`, gave SIGNOFF FAIL with 28 checks passed and one failed, recorded in `runs/signoff.csv`. The failure is one hold endpoint at FF, -2.1 ps, in func and shift: the scan link `u_buffer1/read_data[80]` into `u_buffer1/read_data[116]` SI.
+The top's ECO stage gives a launching register its slower flavour for hold, with no routing change. It ran once (commit 6b38892): five flops became RVT, and the sign-off of that layout passed `slack`, but failed `lvs` and `routing` (the run was stopped there), since the stage's RCX extraction rewrote the routed wires. The stage is switched off again, so the committed flow builds the layout before it; `runs/signoff.csv` holds that layout's run.
+`signoff/pending` lists the one hold endpoint, in func and in shift.
+The ECO stage's routed edits (delay cells, sizing) are written but switched off: their detailed routing passes over the whole die (run top-route-4).
 
 The RTL is frozen from commit fa65f03 on; its last change is in commit edc96ef. A later RTL change needs a reason from a report, a review or a failing test. The last change, the partitions' `scan_clk` pins on the top's core tree, came from the top's clock-tree runs (`runs/top-cts-1.rst`).
 
@@ -32,19 +33,17 @@ Closed:
 - both benches, the latency probe, the reference model, the four-state check and the scan flush of both routed levels;
 - two-mode constraints of both levels, which pass `signoff run --early` (the top's in CI, on its global placement);
 - the partition from RTL to GDS, its views (LEF, Liberty at SS, TT and FF, one corner a session) and its sign-off;
-- the top from RTL to GDS: 0 overflow in global routing and 0 violations after detailed routing (run top-route-3);
-- at the top's sign-off (run top-route-3): DRC and LVS pass. Equivalence, `rtl`, gate-level simulation, power, crossings, clocks and routing have no failing item of their own: each check failed only on a stale pending row of run top-route-2, and the rewritten `signoff/pending` drops those rows. The scan reorder fault of run top-route-2 is gone (commit 241c228);
-- the core clock's insertion across levels: 554.8 ps at SS from the top pin, limit 600 ps (flat timing).
+- the top from RTL to GDS: 0 overflow in global routing and 0 violations after detailed routing (run top-route-4);
+- at the top's whole sign-off (run top-route-4): 28 checks pass, among them DRC, LVS, `ir`, `electrical`, `clocks` and setup in both modes at SS, TT and FF;
+- static IR drop: the top's VDD 1.81% and VSS 1.41% (limit 2%); the sum across levels VDD 2.80% and VSS 2.38% (limit 3%);
+- the core clock across levels (flat timing): skew 68.2 ps at SS and 57.5 ps at FF (limit 100 ps), insertion 570.5 ps at SS (limit 600 ps).
 
-Open (the top of run top-route-3, unless named):
+Open (the top of run top-route-4, unless named):
 
-- func setup -22.1 ps at SS on 4 endpoints, from `u_part3/sts_offset` into `u_reg_file.local_value`: a partition's status bit crosses the whole column to the register file in one core cycle;
-- func hold -2.3 ps at FF on one endpoint, `u_buffer0/read_data[249]` into `u_buffer0/fec_data[121]`;
-- shift hold at `lane_data` into `u_part3` and `u_part0`: -48.6 ps at FF on 711 endpoints. The two partitions' `core_clk` pins stand 41 and 57 ps after their target (the clock-tree stage's estimate), and in shift their lane registers see `scan_clk` after its mean arrival. Delay cells at the partition pins closed all 512 pins in a development run on the clock-tree database (876 cells, 10 um of legalisation at most); the flow does not have that step yet;
-- data slew at one pin at SS: 322.4 ps against 320 ps;
-- static IR drop: in the whole run, the `ir` check stopped on a VDD source point past the VDD straps' end. `scripts/bump_sources.py` now keeps the points on the straps, and `signoff run --only ir` with them gives VDD 1.51% (limit 2%). VSS drops 36.3% on two rows whose rails join the grid at one end only (y = 158.22 um east of x = 120 um, under the notch; y = 239.76 um, x = 83.5 to 103.2 um). The grid needs straps over them. The IR sum across levels (`make ir-sum` on that partial run and the partition's run): VDD 2.50% (limit 3%), VSS 37.3%;
-- flat timing (`make flat-timing`, both netlists and their SPEF, summaries in `runs/dsk_top/flat-timing-excerpt.txt`): the core clock's skew across levels is 106.8 ps at SS against 100 ps (80.6 ps at FF), from the top's registers at 409.6 ps to `u_part3`'s at 516.4 ps; setup -102.0 ps at SS on rst_n into `u_part3`'s reset synchronisers (the 800 ps bound counts the partition's own reset wire, which its view hides); shift hold -70.9 ps at FF at `lane_data` (as above) and -0.8 ps from the top into a partition;
-- the top has 26,140 logic cells against its 14,000 estimate (ceiling 28,000), and all levels 132,224 against about 114,000;
+- hold at FF on one scan link, -2.1 ps, in func and shift: the ECO stage's register swap mends it, once its parasitics leave the routed wires as they are;
+- flat timing (`make flat-timing`, both netlists and their SPEF, before the ECO stage; summaries in `runs/dsk_top/flat-timing-excerpt.txt`): setup -102.6 ps at SS on rst_n into `u_part3`'s reset synchronisers (10 endpoints; the 800 ps bound counts the partition's own reset wire, which its view hides); shift hold -12.6 ps at FF from `scan_in[4]` into `u_part0`'s first scan flops (13 endpoints; flat timing sees the partition's internal wire that its view hides); func hold -2.1 ps at FF on the sign-off endpoint above;
+- the ECO stage's routed edits and its register swap;
+- the top has 27,120 logic cells against its 14,000 estimate (ceiling 28,000), and all levels 133,204 against about 114,000;
 - partition utilization is 48.4% after routing, against 48%.
 
 The table gives each figure with the commit and run that made it.
@@ -52,13 +51,13 @@ The table gives each figure with the commit and run that made it.
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition cells | estimate 25,000 (ceiling 50,000) | 26,398 synthesized, N_CMP 32 | `make part-synth`, commit 0d9aaab, run part-synth-ncmp |
-| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized, 26,140 routed | `make top-final-reports`, run top-route-3 |
-| SLVT share | at most 28% | partition 0%, top 8.8%, all levels 1.7% (132,224 logic cells) | `make top-final-reports`, run top-route-3 |
+| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized, 27,120 routed | `make top-final-reports`, run top-route-4 |
+| SLVT share | at most 28% | partition 0%, top 8.3%, all levels 1.7% (133,204 logic cells) | `make top-final-reports`, run top-route-4 |
 | Partition utilization | 48% | 48.4% routed (die 63.18 x 153.36 um) | `make part-route-reports`, run part-route-3 |
-| Top channels | at most 12 um | 10.80 um partition to SRAM, 10.81 um SRAM to notch, every channel within 12 um | `make top-final-reports`, run top-route-3 |
-| Setup and hold, top, signoff | not negative, both modes, SS/TT/FF | func setup -22.1 ps at SS (`u_part3/sts_offset` into `u_reg_file.local_value`, 4 endpoints); func hold -2.3 ps at FF (1 endpoint); shift hold -30.3, -42.8 and -48.6 ps at SS, TT and FF (`lane_data` into `u_part3` and `u_part0`, up to 711 endpoints) | signoff `slack`, run top-route-3 |
-| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | skew 106.8 ps at SS and 80.6 ps at FF; insertion 554.8 ps at SS and 371.3 ps at FF; the partitions' registers 45.9 ps (SS) after the top's on average | `make flat-timing` (commit 67e0149) on the sign-off folders of runs top-route-3 and part-route-3 |
-| Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 22 to 37 ps, 86 to 151 ps (SS to FF) inside the partition; flat, with the top: skew 37.1 ps and insertion 142.7 ps at SS at worst, the top's part up to 10.2 ps | `scripts/clock_report.tcl`, run part-route-3; `make flat-timing`, run top-route-3 |
+| Top channels | at most 12 um | 10.80 um partition to SRAM, 10.81 um SRAM to notch, every channel within 12 um | `make top-final-reports`, run top-route-4 |
+| Setup and hold, top, signoff | not negative, both modes, SS/TT/FF | setup +31.1 ps; hold -2.1 ps at FF on one endpoint in func and shift (a scan link in `u_buffer1`) | signoff `slack`, run top-route-4 |
+| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | skew 68.2 ps at SS and 57.5 ps at FF; insertion 570.5 ps at SS and 396.1 ps at FF; the partitions' registers 15.5 ps (SS) after the top's on average | `make flat-timing` (commit 67e0149) on the sign-off folders of runs top-route-4 and part-route-3 |
+| Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 22 to 37 ps, 86 to 151 ps (SS to FF) inside the partition; flat, with the top: skew 37.1 ps and insertion 142.6 ps at SS at worst, the top's part up to 10.3 ps | `scripts/clock_report.tcl`, run part-route-3; `make flat-timing`, run top-route-4 |
 | Throughput, partition | at least 111.7 Gb/s | 111.87 Gb/s | signoff bench, commit 243a06d |
 | Throughput, top | at least 447.0 Gb/s | 447.58 Gb/s | signoff bench, commit edc96ef |
 | Latency to beat 1 | at most 14 core cycles | 10 cycles | `scripts/latency.sh`, commit 7f494f5 |
@@ -68,11 +67,11 @@ The table gives each figure with the commit and run that made it.
 | Coverage | 90% lines and branches | partition 99.0% and 98.7%, top 99.5% and 99.0% | signoff coverage, commits 243a06d and 7c13634 |
 | Gray buses, routed | 200 ps spread, 800 ps to the first synchroniser | at most 41.5 ps and 150.5 ps at SS | `scripts/crossing_report.tcl`, run part-route-3 |
 | Partition setup and hold, signed off | not negative, both modes, SS/TT/FF | setup +163.7 ps, hold +4.4 ps | signoff, run part-route-3 |
-| Static IR drop | partition 1%, top 2%, sum 3% | partition 0.995% (signoff); top: VDD 1.51%, VSS 36.3% on two rows joined to the grid at one end; sum VDD 2.50%, VSS 37.3% (`make ir-sum`) | signoff `ir`, runs part-route-3 and top-route-3 (the top's VDD from `signoff run --only ir` with the corrected sources) |
+| Static IR drop | partition 1%, top 2%, sum 3% | partition 0.995%; top VDD 1.81%, VSS 1.41%; sum VDD 2.80%, VSS 2.38% | signoff `ir`, runs part-route-3 and top-route-4; `make ir-sum` |
 | Partition DRC, LVS | clean | clean | signoff, run part-route-3 |
-| Scan chains | every chain shifts | partition: 8 chains, 0 mismatches; top: 8 chains of 1,571 to 2,275 flops through all four partitions, 0 mismatches | `make scan-flush-part`, commit 767c673; `make scan-flush-top` on the routed netlists of run top-route-3 |
-| Top detailed routing | 0 violations | 0 after 9 passes | `make top-droute`, commit 27cc074, run top-route-3 |
-| Top DRC, LVS, sign-off | clean, SIGNOFF PASS | DRC and LVS clean; SIGNOFF FAIL (19 passed; slack and electrical open; ir failed; seven checks failed only on stale pending rows) | signoff, run top-route-3 |
+| Scan chains | every chain shifts | partition: 8 chains, 0 mismatches; top: 8 chains through all four partitions, 0 mismatches | `make scan-flush-part`, commit 767c673; `make scan-flush-top` on the routed netlists of run top-route-4 |
+| Top detailed routing | 0 violations | 0 after 7 passes | `make top-final`, commit c544fe0, run top-route-4 |
+| Top DRC, LVS, sign-off | clean, SIGNOFF PASS | DRC and LVS clean; SIGNOFF FAIL (28 passed; slack failed on one hold endpoint, -2.1 ps) | signoff, run top-route-4 |
 
 ## Build and test
 
