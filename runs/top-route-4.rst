@@ -3,8 +3,9 @@ Top with the core tree delayed to the far partitions, lane_data mended and the r
 
 The top of branch ``part-scanclk-pin`` on the partition of run part-route-3, rebuilt from the
 floorplan with synthesis kept. Flow commit c544fe0 to GDS. The ECO stage of commit 6b38892
-ran once on the same routed database; it is switched off since (below). The fixes answer the open items of run top-route-3. Figures
-marked as development runs come from the project's own ``openroad`` sessions.
+ran once on the same routed database; it is switched off since (below). The fixes answer
+the open items of run top-route-3. Figures marked as development runs come from the
+project's own ``openroad`` sessions.
 
 The cause of the skew across levels
 -----------------------------------
