@@ -79,7 +79,7 @@ TOP_CTS_INPUTS := $(TOP_STAMPS)/place.sha256 $(TOP_COMMON) \
 	$(addprefix flow/dsk_top/,clock_common.tcl clock_tree.tcl post_cts.tcl scan_reorder.tcl)
 TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.sha256 flow/dsk_top/global_route.tcl
 TOP_DROUTE_INPUTS := $(TOP_STAMPS)/grt.sha256
-TOP_ROUTE_INPUTS := $(TOP_STAMPS)/droute.sha256 flow/dsk_top/eco.tcl
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/droute.sha256 flow/dsk_top/eco.tcl flow/dsk_top/eco_extract.tcl
 TOP_PART_GDS := build/dsk_part/results/asap7/dsk_part/base/6_final.gds
 TOP_FINAL_INPUTS := $(TOP_STAMPS)/route.sha256 $(TOP_PART_GDS) flow/dsk_top/final_report.tcl
 

@@ -37,3 +37,10 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_out_gbps"
 min = 111.7
+
+# Outline at RTL freeze: the die that 48% utilization gives. The routed partition's cells,
+# taps and lane buffers (4,465 um2) at 48% need a core of 9,301 um2; with the 1.08 um ring
+# that is about 9,770 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 9770

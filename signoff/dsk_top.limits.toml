@@ -77,3 +77,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_out_gbps"
 min = 447.0
+
+# Outline at RTL freeze: the L's bounding box with the partitions at their 48% outline and
+# channels of at most 12 um (199.98 x 635.04 um at a 63.18 um partition; 0.54 um wider at
+# the partition's 9,770 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 127400

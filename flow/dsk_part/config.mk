@@ -63,9 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # throughout and adds dummy loads; BUFx12 has half its area.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list BUFx12_ASAP7_75t_L
 export DSK_CONSTRAINTS = $(SDC_FILE)
-# Sign-off one corner at a time left 2 ps of hold at FF with a margin of 5 ps. A flat timing
-# of the top reads hold inside a block a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 8
+# At a margin of 8 ps, sign-off left 4.4 ps of hold at FF (run part-route-3). Flat timing of
+# the top reads hold inside a block 4 to 6 ps worse than the block alone, so 12 ps keeps both met.
+export HOLD_SLACK_MARGIN = 12
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(DSK_PART_DIR)/legalise.tcl

@@ -107,12 +107,20 @@ if {$functional} {
 
 # While shifting, the tester holds every other port for 40% of the scan period.
 set tester_delay [expr {0.4 * $scan_period}]
-set held_inputs [get_ports {lane_data* dsk_hold cfg_* scan_in* scan_en test_mode rst_n}]
+set held_inputs [get_ports {lane_data* dsk_hold cfg_* scan_en test_mode rst_n}]
+set scan_inputs [get_ports scan_in*]
 set held_outputs [get_ports {dsk_data* dsk_valid dsk_sof dsk_last sts_* scan_out*}]
+# The scan inputs take a hold budget for the top's side. At the top, the partition's scan_clk
+# pin hangs on the core tree, and the first flop of a chain is clocked up to 20 ps later than
+# the partition's view gives against that pin (flat timing at FF, run top-route-4). The
+# partition therefore holds its scan inputs 30 ps past its own clock's mean arrival.
+set scan_hold_budget -30
 if {$shifting} {
     set outside [at_mean_arrival scan_clk]
     set_input_delay {*}$outside -max $tester_delay -add_delay $held_inputs
     set_input_delay {*}$outside -min 0 -add_delay $held_inputs
+    set_input_delay {*}$outside -max $tester_delay -add_delay $scan_inputs
+    set_input_delay {*}$outside -min $scan_hold_budget -add_delay $scan_inputs
     set_output_delay {*}$outside -max $tester_delay -add_delay $held_outputs
     set_output_delay {*}$outside -min 0 -add_delay $held_outputs
 }
@@ -138,8 +146,10 @@ if {$functional} {
 if {$functional} {
     set functional_clocks [get_clocks {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3}]
     # rst_n is asynchronous: it reaches only the dsk_reset_sync flops' clears, whose release
-    # takes two edges of each domain's clock. The bound keeps assertion prompt in every domain.
-    set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n] -to $functional_clocks
+    # takes two edges of each domain's clock. The 800 ps bound from the top's rst_n port keeps
+    # assertion prompt in every domain. The partition takes 300 ps of it, from its rst_n pin to
+    # its synchronisers; the top takes 500 ps to the partition pins (the plan, Reset).
+    set_max_delay 300 -ignore_clock_latency -from [get_ports rst_n] -to $functional_clocks
     # rst_n is asynchronous to every functional clock, so removal has no fixed phase to
     # check against.
     set_false_path -hold -from [get_ports rst_n] -to $functional_clocks

@@ -100,8 +100,9 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cluster
 export TOP_CONSTRAINTS = $(SDC_FILE)
 # Hold margin of the repairs from here on; the placement section's 20 ps stops at
 # placement, which repairs no hold. At 20 ps, 6,000 scan links with 8 to 20 ps of slack
-# each asked for a buffer.
-export HOLD_SLACK_MARGIN = 8
+# each asked for a buffer. At 8 ps, one scan link repaired at global routing read -2.1 ps at
+# FF in sign-off's extraction (run top-route-4): a gap of at least 10.1 ps.
+export HOLD_SLACK_MARGIN = 12
 
 # Setup margin of the repairs from here on. From global routing to sign-off's extraction,
 # the worst func path (u_part3/sts_offset into u_reg_file.local_value) lost its slack and

@@ -166,8 +166,11 @@ if {$mode eq "flow"} {
 # RESET
 # rst_n is asynchronous: it reaches the reset synchronisers and the partitions' own.
 if {$mode ne "shift"} {
-    # Asynchronous reset input, bounded like a crossing.
+    # Asynchronous reset input, bounded like a crossing: 800 ps to each synchroniser.
     set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
+    # The partitions take 300 ps of the 800 ps from their rst_n pins to their synchronisers,
+    # so the top's wire ends on those pins within 500 ps (the plan, Reset).
+    set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_part*/rst_n]
 }
 if {$mode eq "func"} {
     # The same input has no hold check.
