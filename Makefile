@@ -22,7 +22,7 @@ help:
 	@echo "make ir-sum    IR drop of both levels and their sum (build/reports)"
 	@echo "make scan-flush-part, make scan-flush-top  shift every scan chain of the routed netlists"
 	@echo "make xcheck    four-state run of both levels' RTL: no control output unknown after reset"
-	@echo "make signoff   both levels from RTL to GDS and their whole signoff runs, partition first"
+	@echo "make signoff   both levels from RTL to GDS, their whole signoff runs, then the project's own checks"
 
 ci:
 	bash scripts/ci.sh
@@ -42,6 +42,10 @@ refmodel:
 	python3 model/dsk_model.py --self-test
 
 # The top's check 'levels' reads the partition's whole run, so the partition goes first.
+# The project's own checks follow both runs; the target fails if any run or check failed.
 signoff:
-	$(MAKE) --no-print-directory part-signoff
-	$(MAKE) --no-print-directory top-signoff
+	status=0; \
+	$(MAKE) --no-print-directory part-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	bash scripts/signoff_checks.sh || status=1; \
+	exit $$status

@@ -1,18 +1,18 @@
 name,figure,value
 dsk_part,bench_out_gbps,111.866
-dsk_part,cell_area_um2,3292
+dsk_part,cell_area_um2,3340.22
 dsk_part,core_area_um2,9226.22
 dsk_part,die_area_um2,9689.28
 dsk_part,excepted_endpoints,612
 dsk_part,exceptions,16
-dsk_part,hold_slack_ns,0.004386
-dsk_part,max_delays_ns,0.8
+dsk_part,hold_slack_ns,0.005057
+dsk_part,max_delays_ns,1.1
 dsk_part,period_ns,1
-dsk_part,power_mw,35.0585
-dsk_part,setup_slack_ns,0.163698
+dsk_part,power_mw,35.0982
+dsk_part,setup_slack_ns,0.070231
 dsk_part,synth_cells,26398
 dsk_part,timed_endpoints,10904
-dsk_part,wire_length_um,133689
+dsk_part,wire_length_um,134157
 dsk_top,bench_out_gbps,447.578
 dsk_top,cell_area_um2,4359.61
 dsk_top,core_area_um2,126083
