@@ -18,11 +18,11 @@ The documents are in `doc/`: the specification (`spec.rst`), the interface (`int
 ## Status
 
 The design is not signed off as a whole.
-The partition `dsk_part` is signed off: the whole `signoff run signoff/dsk_part.toml` on the routed partition of run part-route-3 (its `scan_clk` pin beside `core_clk`, commit dabff90) gave SIGNOFF PASS (28 checks passed, 6 not applicable), recorded in `runs/signoff.csv`.
-The top `dsk_top` is routed to GDS on that partition (flow of commit c544fe0, run top-route-4). Its whole `signoff run signoff/dsk_top.toml`, which read an empty `signoff/pending`, gave SIGNOFF FAIL with 28 checks passed and one failed, recorded in `runs/signoff.csv`. The failure is one hold endpoint at FF, -2.1 ps, in func and shift: the scan link `u_buffer1/read_data[80]` into `u_buffer1/read_data[116]` SI.
-The top's ECO stage gives a launching register its slower flavour for hold, with no routing change. It ran once (commit 6b38892): five flops became RVT, and the sign-off of that layout passed `slack`, but failed `lvs` and `routing` (the run was stopped there), since the stage's RCX extraction rewrote the routed wires. The stage is switched off again, so the committed flow builds the layout before it; `runs/signoff.csv` holds that layout's run.
-`signoff/pending` lists the one hold endpoint, in func and in shift.
-The ECO stage's routed edits (delay cells, sizing) are written but switched off: their detailed routing passes over the whole die (run top-route-4).
+The partition `dsk_part` is signed off at commit e3361d3: `make part-views part-signoff` with `signoff run signoff/dsk_part.toml -j 8 --record` gave SIGNOFF PASS (28 checks passed, 6 not applicable; setup +70.2 ps, hold +5.1 ps, die 9,689.3 um2 against the 9,770 um2 goal), recorded in `runs/signoff.csv`. Its `rst_n` bound is now 300 ps from its pin, its scan inputs hold 30 ps past its mean clock, and its hold margin is 12 ps.
+The top `dsk_top` has not been routed on this partition. At commit e3361d3, `make top-grt` reached global routing with 0 overflow; its timing was not read. Its last routed layout and whole sign-off are those of run top-route-4 (flow of commit c544fe0, partition of run part-route-3): SIGNOFF FAIL with 28 checks passed and one failed, a hold endpoint at FF, -2.1 ps, in func and shift (the scan link `u_buffer1/read_data[80]` into `u_buffer1/read_data[116]` SI).
+The top's ECO stage now runs: it extracts in a process of its own that writes only SPEF, and gives a launching register its slower flavour for hold. The stage has not run on a routed top since that change. Its routed edits (delay cells, sizing) are deleted.
+`make signoff` runs both signoff runs and then the project's own checks (`scripts/signoff_checks.sh`), with one line a check. It has not run from a clean checkout.
+`signoff/pending` lists the hold endpoint in func and shift and the two flat-timing misses of run top-route-4.
 
 The RTL is frozen from commit fa65f03 on; its last change is in commit edc96ef. A later RTL change needs a reason from a report, a review or a failing test. The last change, the partitions' `scan_clk` pins on the top's core tree, came from the top's clock-tree runs (`runs/top-cts-1.rst`).
 
@@ -40,9 +40,9 @@ Closed:
 
 Open (the top of run top-route-4, unless named):
 
-- hold at FF on one scan link, -2.1 ps, in func and shift: the ECO stage's register swap mends it, once its parasitics leave the routed wires as they are;
+- hold at FF on one scan link, -2.1 ps, in func and shift: the ECO stage's register swap is meant to mend it, and has not run on a routed top with its own extraction process;
 - flat timing (`make flat-timing`, both netlists and their SPEF, before the ECO stage; summaries in `runs/dsk_top/flat-timing-excerpt.txt`): setup -102.6 ps at SS on rst_n into `u_part3`'s reset synchronisers (10 endpoints; the 800 ps bound counts the partition's own reset wire, which its view hides); shift hold -12.6 ps at FF from `scan_in[4]` into `u_part0`'s first scan flops (13 endpoints; flat timing sees the partition's internal wire that its view hides); func hold -2.1 ps at FF on the sign-off endpoint above;
-- the ECO stage's routed edits and its register swap;
+- the top on the partition of commit e3361d3, with the split rst_n bound (500 ps to the partition pins) and a hold margin of 12 ps: routed to global routing only;
 - the top has 27,120 logic cells against its 14,000 estimate (ceiling 28,000), and all levels 133,204 against about 114,000;
 - partition utilization is 48.4% after routing, against 48%.
 
