@@ -162,6 +162,17 @@ estimated from placement. Area is the standard-cell area without macros.
      - 0 (router); sign-off DRC clean
      - 4,360
      - `Top with the core tree delayed to the far partitions, lane_data mended and the rails cut <top-route-4.rst>`_
+   * - part-route-4
+     - e3361d3
+     - dsk_part
+     - whole sign-off
+     - +70.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,340.2
+     - `Partition with the split reset bound <part-route-4.rst>`_
 
 Bench runs that changed the design:
 
