@@ -14,7 +14,7 @@ DSK_PART_REPORTS = $(DSK_PART_WORK)/reports/project/$(DSK_PART_VARIANT)
 DSK_PART_STAMPS = $(DSK_PART_WORK)/stamps/$(DSK_PART_VARIANT)
 
 # The platform overwrites a design's list, so the whole list goes on make's command line.
-# DFFHQx4 has no scan twin. Synthesis maps to LVT and RVT only: with SLVT, ABC put 44% of the
+# DFFHQx4 has no scan twin. Synthesis maps to LVT and RVT only: with SLVT, ABC puts 44% of the
 # cells in it. Timing repair may still swap a critical cell to SLVT.
 DSK_PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 DSK_PART_SYNTH_DONT_USE := $(DSK_PART_DONT_USE) *_ASAP7_75t_SL

@@ -12,7 +12,7 @@ FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 FLAT_TOP_NETLIST ?= $(REPORTS_TOP)/layout/final.v
 
-# A placed top has no SPEF. For a development run on one, give its netlist and
+# A placed top has no SPEF. To time one, give its netlist and
 # FLAT_TOP_WITHOUT_SPEF=1; the report then says so in its first line.
 FLAT_TOP_WITHOUT_SPEF ?=
 flat_top_parasitics = $(if $(FLAT_TOP_WITHOUT_SPEF),DSK_TOP_WITHOUT_SPEF=1,DSK_TOP_SPEF=$(REPORTS_TOP)/parasitics/$(1).spef)

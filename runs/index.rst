@@ -173,6 +173,17 @@ estimated from placement. Area is the standard-cell area without macros.
      - 0
      - 3,340.2
      - `Partition with the split reset bound <part-route-4.rst>`_
+   * - flow-history
+     - several, see record
+     - dsk_part; dsk_top
+     - none: the runs and commits behind the flow's comments, one section a flow file
+     - not a run
+     - not a run
+     - not a run
+     - not a run
+     - not a run
+     - not a run
+     - `Run evidence behind the flow's settings <flow-history.rst>`_
 
 Bench runs that changed the design:
 

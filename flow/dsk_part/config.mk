@@ -13,7 +13,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 # ABC alone maps the logic, adders too, for the core period: the platform's adder cells and
-# Yosys's own early mapping both gave slower logic on ASAP7.
+# Yosys's own early mapping both give slower logic on ASAP7.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
@@ -49,8 +49,8 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(DSK_PART_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(DSK_PART_DIR)/legalise.tcl
-# Repair leaves 30% of slew in hand. A lane's reset fanout, one buffer to 68 pins over 26 um,
-# read 277 ps at global route and 339 ps extracted, over the Liberty limit of 320 ps.
+# Repair leaves 30% of slew in hand. On a lane's reset fanout, one buffer to 68 pins over
+# 26 um, extraction reads 339 ps where global route reads 277 ps; the Liberty limit is 320 ps.
 export SLEW_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 
@@ -63,8 +63,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # throughout and adds dummy loads; BUFx12 has half its area.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list BUFx12_ASAP7_75t_L
 export DSK_CONSTRAINTS = $(SDC_FILE)
-# At a margin of 8 ps, sign-off left 4.4 ps of hold at FF (run part-route-3). Flat timing of
-# the top reads hold inside a block 4 to 6 ps worse than the block alone, so 12 ps keeps both met.
+# At a margin of 8 ps, sign-off's extraction leaves some 4 ps of hold at FF. Flat timing of
+# the top reads hold inside a block 4 to 6 ps worse than the block alone: 12 ps keeps both met.
 export HOLD_SLACK_MARGIN = 12
 
 # ROUTING

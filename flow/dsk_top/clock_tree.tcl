@@ -60,8 +60,8 @@ proc top::upsize_clock_muxes {} {
 
 # PARTITION SCAN CLOCK PINS
 # Each partition's scan_clk pin hangs on the core tree beside its core_clk pin. With the
-# pins on the partitions' south edges, a macro tree over them put its branch points over the
-# partitions, where they could not be legalised. They leave the tree here, and post_cts.tcl
+# pins on the partitions' south edges, a macro tree over them puts its branch points over the
+# partitions, where they cannot be legalised. They leave the tree here, and post_cts.tcl
 # feeds each from its partition's core_clk net, whose pin stands beside it.
 proc top::detach_partition_scan_clocks {} {
     set ::top::partition_scan_clocks {}
@@ -77,9 +77,9 @@ proc top::detach_partition_scan_clocks {} {
 }
 
 # PARTITION CORE CLOCK PINS
-# On the tree, the four partitions formed a macro tree of their own, and the builder slowed
+# On the tree, the four partitions form a macro tree of their own, and the builder slows
 # the register tree to match that tree with the partitions' insertion from their views: the
-# top registers' mean arrival at SS, estimated after the tree, was 628 ps with the partitions
+# top registers' mean arrival at SS, estimated after the tree, is 628 ps with the partitions
 # on it and 562 ps without. The pins leave the net here; post_cts.tcl feeds each from the
 # tree's root by a buffered wire of its own and balances it to the register tree.
 proc top::detach_partition_core_clocks {} {
@@ -107,8 +107,8 @@ top::upsize_clock_muxes
 # FUNCTIONAL CLOCKS ONLY
 # scan_clk reaches the core tree through the clock mux. While it does, the tree builder
 # balances it and puts 50 to 70 ps of delay buffers into the core tree. Its port leaves the
-# mux here, and post_cts.tcl joins them again. Deleting the clock instead crashed write_sdc,
-# whose clock sense list kept the deleted clock.
+# mux here, and post_cts.tcl joins them again. Deleting the clock instead crashes write_sdc,
+# whose clock sense list keeps the deleted clock.
 proc top::detach_scan_clock_mux {} {
     set net [[[ord::get_db_block] findBTerm scan_clk] getNet]
     set ::top::scan_mux_inputs {}

@@ -29,7 +29,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-# The four instance buffers keep their own hierarchy. Flat, Yosys merged their output
+# The four instance buffers keep their own hierarchy. Flat, Yosys merges their output
 # control registers (fec_valid, fec_sof, fec_som, beat select) into one copy in the foot,
 # 450 um from the fec3 pins.
 export SYNTH_HIERARCHICAL = 1
@@ -58,7 +58,7 @@ export TOP_GAP_NORTH = 2.70
 export TOP_CHANNEL_PARTITIONS = 5.40
 export TOP_CHANNEL_MACROS = 10.80
 export TOP_CHANNEL_NOTCH = 10.80
-# Gap between an instance's two SRAMs. Abutted, their pin wires met the other SRAM's
+# Gap between an instance's two SRAMs. Abutted, their pin wires meet the other SRAM's
 # blockage (4 spacing violations after detailed routing). 2.16 um keeps both on the row
 # grid (0.27 um) and the M4 track grid (0.048 um).
 export TOP_RAM_GAP = 2.16
@@ -71,9 +71,9 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-# Routability-driven placement never reached its target here (least congestion 1.15 at
+# Routability-driven placement does not reach its target here (least congestion 1.15 at
 # 0.61 density, cells inflated by 213%), and with the SRAM gaps and the notch keep-out it
-# diverged (GPL-0305) after 25 minutes. Global routing's layer adjustment carries the
+# diverges (GPL-0305) after 25 minutes. Global routing's layer adjustment carries the
 # channels instead (global_route.tcl).
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
@@ -100,13 +100,13 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cluster
 export TOP_CONSTRAINTS = $(SDC_FILE)
 # Hold margin of the repairs from here on; the placement section's 20 ps stops at
 # placement, which repairs no hold. At 20 ps, 6,000 scan links with 8 to 20 ps of slack
-# each asked for a buffer. At 8 ps, one scan link repaired at global routing read -2.1 ps at
-# FF in sign-off's extraction (run top-route-4): a gap of at least 10.1 ps.
+# each ask for a buffer. At 8 ps, a scan link repaired at global routing reads -2.1 ps at
+# FF in sign-off's extraction: a gap of at least 10.1 ps.
 export HOLD_SLACK_MARGIN = 12
 
 # Setup margin of the repairs from here on. From global routing to sign-off's extraction,
-# the worst func path (u_part3/sts_offset into u_reg_file.local_value) lost its slack and
-# missed by 32.8 ps at SS (run top-route-2).
+# the func path from u_part3/sts_offset into u_reg_file.local_value loses its
+# slack and misses by 32.8 ps at SS.
 export SETUP_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
@@ -114,7 +114,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # DETAILED ROUTE
 # The ECO stage after it mends what detailed routing leaves. Left at the platform's 64, a
-# run stuck at 23 violations took 6 minutes a pass from the fifth on.
+# route stuck at 23 violations takes 6 minutes a pass from the fifth on.
 export DETAILED_ROUTE_END_ITERATION = 12
 
 # ECO AND FILL

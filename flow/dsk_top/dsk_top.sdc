@@ -143,7 +143,7 @@ if {$mode ne "shift"} {
 # given: shift's setup at the ports has over 4 ns to spare. scan_en, test_mode and scan_out
 # count from scan_clk already. lane_data's misses get delay cells at the partition pins in
 # the clock-tree stage, ahead of the stock repair: left to the stock repair, its 1,024 pins
-# once asked for 3,100 delay cells, and 137 of them found no place in the 1.6 um strip west
+# ask for 3,100 delay cells, and 137 of them find no place in the 1.6 um strip west
 # of the partitions.
 if {$mode eq "flow"} {
     set shift_only_inputs {}
@@ -227,7 +227,7 @@ if {$mode ne "shift"} {
 # links carry no data. Each is bounded to 800 ps without clock latency, like a crossing.
 # u_part3's scan_out[0] to [3] are its only outputs on lane clocks, so the four links are
 # every path from lane_clk12 to 15 into core_clk. Named through those pins, the exception
-# matched no path in sign-off's check.
+# matches no path in sign-off's check.
 if {$mode ne "shift"} {
     set last_lane_clocks [get_clocks {lane_clk12 lane_clk13 lane_clk14 lane_clk15}]
     # Lane chain ends into the top's core_clk scan flops: no data while scan_en is 0.

@@ -5,7 +5,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # The floorplan's L outline comes with system-reserved obstructions on the implant layers over
 # the notch. The stock final report deletes every obstruction before it writes the DEF, and
-# stopped on those (ODB-1111). They stay; the others go as before.
+# stops on those (ODB-1111). They stay; the stock report deletes the others.
 if {[info commands ::odb::top_stock_obstruction_destroy] eq ""} {
     rename ::odb::dbObstruction_destroy ::odb::top_stock_obstruction_destroy
     proc ::odb::dbObstruction_destroy {obstruction} {

@@ -71,9 +71,9 @@ for {set index 0} {$index < 4} {incr index} {
 
 # NOTCH EDGE KEEP-OUT
 # The core stands 0.54 um inside the die. On the notch's wall and floor, detailed routing
-# put M2 and M3 jogs into that margin, within spacing of the die's edge (19 of the 23
-# violations left on the routed top of 767c673). Obstructions on M2 and M3 over the margin
-# keep signal wires inside the core there; pins on the wall and floor use M4 and M5.
+# puts M2 and M3 jogs into that margin, within spacing of the die's edge. Obstructions on
+# M2 and M3 over the margin keep signal wires inside the core there; pins on the wall and
+# floor use M4 and M5.
 proc notch_keepout {} {
     set points [[$::block getDieAreaPolygon] getPoints]
     set xs {}
@@ -102,16 +102,16 @@ proc notch_keepout {} {
 notch_keepout
 
 # SUPPLY KEEP-OUTS
-# Two kinds of row have a VSS rail that joins the grid at one end only. In the routed top of
-# run top-route-3, sign-off's drop was 36.3% on them:
+# Two kinds of row have a VSS rail that joins the grid at one end only. With those rows in
+# place, sign-off reads a VSS drop of 36.3% on them:
 # - the rows in the 2.16 um gap between an instance's two stacked SRAMs, over the SRAMs'
 #   width: the top grid's M5 straps stop at the SRAMs' halo, and no M6 strap crosses the gap,
 #   so the rails reach the grid only through 20 um of M2 at each end;
 # - the foot's top row east of the notch: pdngen gives its top rail no M2 followpin there,
 #   so the M5 straps have nothing to join, and the M1 rail alone carries the current from the
 #   notch's corner.
-# Those rows are cut here, before the taps: placement blockages over them left taps and an
-# end cap outside every row, and detailed placement stopped (DPL-0033).
+# Those rows are cut here, before the taps: placement blockages over them leave taps and an
+# end cap outside every row, and detailed placement stops (DPL-0033).
 proc cut_rows_in {x0 y0 x1 y1} {
     set cut 0
     foreach row [$::block getRows] {

@@ -1,4 +1,4 @@
-# The flow runs pdngen after this file. A second pdngen ran for over 28 minutes at 14 GB.
+# The flow runs pdngen after this file. A second pdngen runs for over 28 minutes at 14 GB.
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD CELL GRID
 # M7 to M9 cover the whole L. M8 and M9 carry no signals, so their straps are dense: 1.7 um
 # wide (the deck's limit is 2 um) with 1.0 um between them, a VDD and VSS pair every 5.4 um.
-# At sign-off's 0.4 ohm a square, 1.6 um straps every 21.6 um dropped 6.7% at the partitions
+# At sign-off's 0.4 ohm a square, 1.6 um straps every 21.6 um drop 6.7% at the partitions
 # (placement estimate), and these 1.5%. The supply enters at the power sources of the
 # sign-off configuration, on the centre lines of the M9 straps: x = 4.24 + 5.4k um for VDD
 # and 1.54 + 5.4k um for VSS. They move with these offsets and with the core margin.

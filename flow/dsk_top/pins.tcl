@@ -54,9 +54,9 @@ proc put_pin {name layer edge along} {
 }
 
 # The grid's last M5 straps stand at the notch's wall, with a via stack on every VSS rail.
-# Their M4 pads sat on the tracks of 23 wall pins, and detailed routing left those pins
-# shorted or within spacing of VSS (top of commit ca4a696). A wall pin keeps two M4 tracks
-# from each VSS rail: the rails lie every 0.54 um from the core's south edge.
+# Their M4 pads sit on M4 tracks, and detailed routing leaves a wall pin on such a track
+# shorted or within spacing of VSS. A wall pin therefore keeps two M4 tracks from each VSS
+# rail: the rails lie every 0.54 um from the core's south edge.
 proc clear_of_ground_rails {y pitch} {
     set period [expr {2 * 0.270}]
     set first_rail $::env(TOP_CORE_MARGIN)

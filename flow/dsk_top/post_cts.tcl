@@ -57,12 +57,12 @@ proc top::attach_ram_clocks {} {
 }
 
 # LONG LEAVES
-# The builder's clusters follow the narrow channels. In the routed top of commit 68c93b5,
-# six leaf nets of 25 registers each ran 70 to 150 um along a channel, and 40 clock pins on
-# them had up to 123 ps of slew at TT, against sign-off's 60 ps. A register farther than the
-# reach from its leaf buffer moves to a copy of that buffer, fed from the same parent net and
-# placed at the centre of the registers that it takes: one copy for those north of the
-# buffer and one for those south. A copy whose registers still spread is split again.
+# The builder's clusters follow the narrow channels. A leaf net of 25 registers can then run
+# 70 to 150 um along a channel and give its clock pins up to 123 ps of slew at TT, against
+# sign-off's 60 ps. A register farther than the reach from its leaf buffer moves to a copy of
+# that buffer, fed from the same parent net and placed at the centre of the registers that it
+# takes: one copy for those north of the buffer and one for those south. A copy whose
+# registers still spread is split again.
 proc top::split_leaf {net reach} {
     set buffer [[driver_of $net] getInst]
     set parent [[input_of $buffer] getNet]
@@ -137,10 +137,10 @@ top::attach_scan_clock_mux
 
 # SCAN CLOCK WIRE
 # The scan_clk gate (an AND2 of scan_clk and test_mode) stands by the ports on the south
-# edge. The core clock mux stands at the tree's root, 290 um north. Its unbuffered wire gave
-# the mux input 358 ps of slew at SS (sign-off of commit 68c93b5), over the 320 ps limit.
-# Timing repair leaves clock nets alone, so buffers go in here, one every step along the
-# wire from the mux back to the gate.
+# edge. The core clock mux stands at the tree's root, 290 um north. Unbuffered, that wire
+# gives the mux input 358 ps of slew at SS, over the 320 ps limit. Timing repair leaves
+# clock nets alone, so buffers go in here, one every step along the wire from the mux back
+# to the gate.
 proc top::place_of_iterm {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -200,14 +200,14 @@ utl::info FLW 973 "Scan clock wire to the core clock mux: $scan_wire_buffers buf
 # PARTITION SCAN CLOCK PINS
 # Each scan_clk pin joins the net of its partition's core_clk pin, so that in shift the
 # partition's registers see the clock when they do in func, at every corner. The two pins
-# stand two tracks apart on the partition's east edge. With the scan_clk pin on the south
-# edge, the net's wire ran 100 um round the partition, and u_part0's lane_data missed hold
-# in shift by up to 97 ps (globally routed top of commit 7d5aaf1). Earlier forms:
-# - a buffer at the partition's south-east corner, fed from that net: repair buffered the
-#   80 um feed, and at FF the scan_clk pins came 60 to 95 ps after the core_clk pins;
-#   lane_data's hold in shift then asked for 2,600 repair buffers;
-# - a buffer fed from the core tree's net whose arrival at SS came closest: the nets near the
-#   root won, with long wires, and hold at FF asked for 5,000 delay cells.
+# stand two tracks apart on the partition's east edge, so that the net needs no wire round
+# the partition: a 100 um wire round it makes lane_data into u_part0 miss hold in shift by
+# up to 97 ps. A scan_clk pin fed apart from the core_clk pin misses as well:
+# - fed by a buffer at the partition's south-east corner from that net, it gets its 80 um
+#   feed buffered by repair and takes the clock 60 to 95 ps after the core_clk pin at FF;
+#   lane_data's hold in shift then asks for 2,600 repair buffers;
+# - fed by a buffer on the core tree's net whose arrival at SS comes closest, it takes a net
+#   near the root, with long wires, and hold at FF asks for 5,000 delay cells.
 proc top::attach_partition_scan_clocks {} {
     set block [ord::get_db_block]
     foreach name $::top::partition_scan_clocks {
@@ -233,15 +233,15 @@ source $::env(TOP_CONSTRAINTS)
 estimate_parasitics -placement
 
 # PARTITION CORE CLOCK PINS
-# On the builder's macro tree, in the routed top of commit 68c93b5, the core_clk pins took
-# the clock 290 to 390 ps after the top pin at SS, and the partitions' registers stood from
-# 45 ps before to 64 ps after the top's mean (flat timing). Here each partition's
-# registers take its view's max_clock_tree_path after its pin (169.5 ps at SS for the
-# partition of run part-route-3). A pin earlier than the top registers' mean arrival less
+# On the builder's macro tree, the core_clk pins take the clock 290 to 390 ps after the top
+# pin at SS. The partitions' registers then stand from 45 ps before to 64 ps after the top's
+# mean in flat timing. Here each partition's registers take its view's max_clock_tree_path
+# after its pin, some 170 ps at SS. A pin earlier than the top registers' mean arrival less
 # that insertion gets clock buffers in front of it, beside the pin, one at a time, until it
-# is within 20 ps of that target: a BUFx12 with its wire adds about 40 ps at SS, so that
-# the pin ends within half a buffer of the target. A late pin is left as it is, and the log
-# says so.
+# is within 20 ps of that target. A BUFx12 with its wire adds about 40 ps at SS, so the pin
+# ends within half a buffer of the target.
+# A late pin is left as it is.
+# The log names each late pin.
 proc top::partition_insertion {} {
     set path [file join $::env(TOP_PART_VIEWS) dsk_part_ss.lib]
     set channel [open $path r]
@@ -307,7 +307,7 @@ proc top::balance_partition_clocks {master_name most} {
 
 # The partitions' pins hang on a buffer of their own beside the clock mux, so that the mux's
 # net takes one more input and no long wires: with the four feed wires on the mux's net, the
-# top registers' mean arrival at SS rose from 562 to 632 ps (estimated after the tree). Each
+# top registers' mean arrival at SS rises from 562 to 632 ps (estimated after the tree). Each
 # pin's wire from that buffer gets a clock buffer every 80 um back from the pin.
 proc top::feed_partition_clocks {master step_um} {
     set block [ord::get_db_block]
@@ -327,20 +327,20 @@ proc top::feed_partition_clocks {master step_um} {
 }
 
 # CORE TREE DELAY
-# The feed to the far partitions cannot reach their target. In the routed top of run
-# top-route-3 (SS, extracted), the mux's output took the clock at 153 ps, the top registers'
-# mean at 468 ps, and the pins of u_part0 and u_part3 at 351 and 365 ps: 198 and 212 ps of
-# buffered M5 wire over 190 to 240 um, 52 and 66 ps after their target. Flat timing then read
-# 106.8 ps of skew across levels (limit 100 ps) from the top's earliest register to u_part3's
-# latest, and shift hold at lane_data into u_part3 and u_part0 missed by 49 ps. Clock buffers
-# between the mux and the register tree's root delay every top register and SRAM alike, until
-# the latest partition pin stands within 30 ps of the target. The top's registers spread over
-# 74 ps about their mean (routed, flat timing), a partition's over 11 ps. Skew across levels
-# is least once the top's latest register meets the partitions' latest, with a partition's
-# mean some 30 ps after the top's; each further buffer only adds insertion (limit 600 ps).
-# In a development run on the clock-tree database of run top-route-3, each BUFx12 added
-# 23 ps to the top's mean at SS (wires estimated), and two of them left the latest pin
-# 21 ps after its target. Port budgets count from a top register, so they move with it.
+# The feed to the far partitions cannot reach their target.
+# At SS, extracted, the pins of u_part0 and u_part3 take the clock 198 and 212 ps after the
+# mux's output, through buffered M5 wire over 190 to 240 um. They stand 52 and 66 ps after
+# their target. Skew across levels then exceeds its 100 ps limit from the top's earliest
+# register to u_part3's latest. Shift hold at lane_data into u_part3 and u_part0 misses by
+# up to 49 ps.
+# Clock buffers between the mux and the register tree's root delay every top register and
+# SRAM alike, until the latest partition pin stands within 30 ps of the target. Each BUFx12
+# adds about 23 ps to the top's mean at SS (wires estimated).
+# The top's registers spread over 74 ps about their mean (routed, flat timing), a
+# partition's over 11 ps. Skew across levels is least once the top's latest register meets
+# the partitions' latest, with a partition's mean some 30 ps after the top's. Each further
+# buffer only adds insertion (limit 600 ps).
+# Port budgets count from a top register, so they move with it.
 proc top::core_tree_loads {root feed_inst} {
     set loads {}
     foreach iterm [$root getITerms] {
@@ -418,8 +418,8 @@ repair_design_helper
 
 # REGISTER TREE IN SHIFT
 # In shift, scan_clk reaches the register port's flops through the small reg_clk tree and
-# every other flop through the core tree. The reg_clk flops were then 300 ps early: the
-# register port's outputs missed hold by 200 ps against scan_clk's mean arrival, and the
+# every other flop through the core tree. The reg_clk flops are then 300 ps early: the
+# register port's outputs miss hold by 200 ps against scan_clk's mean arrival, and the
 # crossings into the core by 330 ps. Delay cells at the root of the reg_clk tree bring its
 # mean arrival to the core tree's. In func, reg_clk's ports count from its own mean arrival,
 # and its crossings ignore clock latency, so the delay costs nothing there.
@@ -458,7 +458,7 @@ top::balance_register_tree
 repair_timing_helper -setup
 
 # rst_n's buffered wire runs the whole column. Delayed near its root for u_part0's hold in
-# shift, it broke its 800 ps bound into u_part3 by 90 ps. The stock repair leaves it alone;
+# shift, it breaks its 800 ps bound into u_part3 by 90 ps. The stock repair leaves it alone;
 # top::mend_hold then puts u_part0's delay right at the pin.
 proc top::reset_wire_nets {} {
     set block [ord::get_db_block]
@@ -499,7 +499,7 @@ proc top::setup_slack {pin} {
     return [get_property [lindex $paths 0] slack]
 }
 
-# The delay cell that setup leaves room for: HB4 (84 ps at SS in a clock-tree run), the smaller HB1,
+# The delay cell that setup leaves room for: HB4 (about 84 ps at SS), the smaller HB1,
 # or none
 proc top::delay_cell_for {pin} {
     set slack [setup_slack $pin]
@@ -541,9 +541,9 @@ proc top::mend_location {block name} {
 
 # A delay cell in front of each missing register input or partition input, where setup
 # leaves room for it. A pin that still misses after a round gets one more, up to the round
-# limit. Once, repair put four HB4 on one D pin for a hold miss in shift and broke setup in
-# func by 220 ps. The stock repair's capped passes leave partition inputs too: in shift,
-# u_part0's scan_in pins count from scan_clk's mean arrival.
+# limit. Without that check, repair can put four HB4 on one D pin for a hold miss in shift
+# and break setup in func by 220 ps. The stock repair's capped passes leave partition
+# inputs too: in shift, u_part0's scan_in pins count from scan_clk's mean arrival.
 proc top::mend_hold {margin rounds {pattern *}} {
     set block [ord::get_db_block]
     set added 0
@@ -586,14 +586,14 @@ set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
 # The partitions' rst_n pins first, so that the stock repair spends no pass on them.
 top::mend_hold $hold_margin 4 u_part*/rst_n
 
-# lane_data's shift hold next, with delay cells at the partition pins. In a development run
-# on the clock-tree database of run top-route-3, 876 cells closed all 512 missing pins of
-# u_part0 and u_part3, with legalisation under 10 um and setup unchanged.
+# lane_data's shift hold next, with delay cells at the partition pins. Some 900 cells close
+# all 512 missing pins of u_part0 and u_part3; they legalise within 10 um and leave setup
+# as it is.
 top::mend_hold $hold_margin 4 u_part*/lane_data*
 
-# On one scan link, the stock hold repair once added 3,000 buffers in 3,400 passes without
-# moving its slack. Its passes are capped; the endpoints it leaves get delay cells of their
-# own, right at the pin, from top::mend_hold.
+# On a scan link whose hold it cannot fix, the stock hold repair can add 3,000 buffers in
+# 3,400 passes without moving its slack. Its passes are capped; the endpoints it leaves get
+# delay cells of their own, right at the pin, from top::mend_hold.
 set reset_wire [top::reset_wire_nets]
 foreach net $reset_wire {
     $net setDoNotTouch 1

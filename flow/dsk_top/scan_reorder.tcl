@@ -1,9 +1,9 @@
 source $::env(TOP_FLOW_DIR)/clock_common.tcl
 
 # SCAN REORDER ON THE TREE
-# Placement stitched each top chain by location. After the tree, two neighbours in a chain
+# Placement stitches each top chain by location. After the tree, two neighbours in a chain
 # often hang on different leaf buffers, and the skew between the leaves exceeds the scan
-# link's short delay: hold repair then needed a buffer on most of the 5,600 links. Each
+# link's short delay: hold repair then needs a buffer on most of the 5,600 links. Each
 # chain keeps its flops and its ends, and is walked again leaf by leaf, so that most links
 # join two flops on one leaf net.
 
@@ -87,9 +87,9 @@ proc top::sink_count {net} {
 # What moves to the chain's new last flop: the first buffer of the path to scan_out from
 # which on every buffer drives only the path, or else the port itself. Placement's repair
 # can share a buffer between the scan_out path and the flop's functional loads. Moving
-# such a buffer moved those loads to another flop: on the top of commit 68c93b5,
-# u_buffer0's read_column[14] came from read_data[138] in place of read_data[14], and
-# sign-off's equivalence and gate-level simulation failed.
+# such a buffer would move those loads to another flop: a functional input would then take
+# another register's output, and sign-off's equivalence check and gate-level simulation
+# would fail.
 proc top::chain_end_loads {last} {
     set net [[$last findITerm QN] getNet]
     lassign [path_to_scan_out $net 0] found buffers
