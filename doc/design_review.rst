@@ -6,7 +6,9 @@ architecture, and R2-1 to R2-4 from a second review of the plan. Each fault was 
 plan or the specification. A state stays open until the named test or run has passed.
 
 The states come from the partition bench at commit 243a06d, the top bench and the probe at
-commit 7f494f5, and the partition's sign-off at commit 5befc77.
+commit 7f494f5, and the partition's sign-off at commit 5befc77. The layout states of DR-7
+and DR-8 come from runs part-route-3 and top-route-4, the latest routed layouts of the
+partition and the top. The closing ``make signoff`` run gives their final figures.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +89,11 @@ commit 7f494f5, and the partition's sign-off at commit 5befc77.
        marker word.
      - ``scripts/latency.sh`` (no marker word read before its address) and the Gray-bus
        report (both bounds)
-     - passed in simulation; Gray-bus bounds at placement only
+     - passed in simulation. Routed partition: all 28 crossings into a synchroniser,
+       the eight Gray buses among them, pass both bounds. The widest spread is 41.5 ps at
+       SS, on lane 2's write pointer, with 150.5 ps to its first stage
+       (``scripts/crossing_report.tcl``, run part-route-3). The per-lane report of all 16
+       lanes from flat timing comes from the closing run.
    * - DR-8
      - Each level took the whole 3% of IR drop. The drops add, so a partition at 2.5%
        inside a top at 2.5% leaves its cells 5% down.
@@ -95,7 +101,9 @@ commit 7f494f5, and the partition's sign-off at commit 5befc77.
      - 1% inside a partition and 2% at the top, in the locked limits, with the sum in the
        project's report. The top is fed at stated points on its M9 straps.
      - signoff ``ir`` at each level and the project's sum
-     - open: the partition passed (0.95%); the top has no routed database yet
+     - passed: partition VDD 0.995% and VSS 0.974% (run part-route-3), top VDD 1.807%
+       and VSS 1.405% (run top-route-4), sum VDD 2.802% and VSS 2.380% (``make ir-sum``).
+       The closing run repeats it.
    * - DR-9
      - Four 33.6 um lane buffers take 134.4 um of the 138 um east edge. 132 pins need at
        least 6.3 um on M4, and M5 runs north-south.

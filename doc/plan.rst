@@ -8,9 +8,10 @@ skew in its four two-clock lane buffers. The top ``dsk_top`` removes the skew be
 instances in its eight instance-buffer macros, locks the frames and drives the outputs.
 
 These notes derive the main sizes and margins from the requirements, the architecture and
-the specification. They also give the floorplan, clock, power and Gray-bus plans. Figures
-marked (estimate) rest on cell counts or macro models, and the first synthesis and
-placement replace them.
+the specification. They also give the floorplan, clock, reset, power and Gray-bus plans.
+Figures marked (estimate) rest on cell counts or macro models, and the first synthesis and
+placement replace them. A measured figure names its run. Where it is marked "the closing run
+replaces it", the ``make signoff`` run that closes the design gives the final figure.
 
 Rates and throughput
 --------------------
@@ -33,7 +34,7 @@ Lane buffer and skew window
 
 Each lane buffer holds 128 words, 292.9 ns of lane time.
 
-- The worst lane skew, 180 ns, is 78.7 words. We count 79.
+- The worst lane skew, 180 ns, is 78.7 words, counted as 79.
 - The other 49 words (112 ns) are the elastic margin.
 - The write pointer reaches the read side in at most 0.8 ns and two core stages, about
   3 ns or two words.
@@ -43,8 +44,8 @@ Each lane buffer holds 128 words, 292.9 ns of lane time.
 - All lanes share one frequency, and the read side can drain faster than a lane fills, so
   no backlog builds up over time. The ppm offset costs no margin.
 - In the 430 ns case below, the earliest lane of the leading instance holds its own skew or
-  160 ns, whichever is larger, so never more than 180 ns. With the crossings we expect at
-  most 84 words in use and 44 words (100 ns) to spare.
+  160 ns, whichever is larger, so never more than 180 ns. With the crossings, at most 84
+  words are expected in use and 44 words (100 ns) to spare.
 
 The skew window W is 200 core cycles (200 ns).
 
@@ -95,8 +96,8 @@ gets P words.
 
 - A comparator is 16 nibble-difference cells and an "at most 3 of 16" threshold. CM is a
   constant, so a nibble difference is one four-input OR of window bits or their
-  complements, and the bank shares the 128 complemented bits. We count about 45 cells a
-  comparator (estimate), which is 11,500 cells in a partition at ``N_CMP`` = 64, 5,800 at 32
+  complements, and the bank shares the 128 complemented bits. A comparator takes about 45 cells
+  (estimate), which is 11,500 cells in a partition at ``N_CMP`` = 64, 5,800 at 32
   and 2,900 at 16.
 - After a slip the lane hunts again at the group of its old offset. At ``N_CMP`` = 64 it
   relocks within two periods.
@@ -115,7 +116,7 @@ Each instance buffer holds 128 columns, 292.9 ns, in two macros (even and odd co
 - At 118 columns (270 ns) the top raises ``dsk_hold``, and the partition stops reading its
   lane buffers. The lane buffers then take the rest, 430 - 270 = 160 ns, which is within
   the 180 ns that each lane buffer keeps for skew.
-- We drive ``dsk_hold`` from a register at the top, and the partition registers it again.
+- A register at the top drives ``dsk_hold``, and the partition registers it again.
   A column counted at top edge X stops the partition's reads from edge X + 3. Columns read
   up to edge X + 2 still arrive, by edge X + 7. In those seven cycles the partition reads at
   most four columns, so at most 122 columns are held and 6 stay free.
@@ -163,10 +164,10 @@ register. The limit is 14 cycles.
      - ``fec`` output register, beat 1
      - top
 
-- The count is 8 cycles. We keep two more for wire stages where a route needs one, so the
+- The count is 8 cycles. Two more are kept for wire stages where a route needs one, so the
   first budget is 10 cycles and 4 stay spare.
 - The longest route runs about 260 um from a read register to the farthest ``fec`` pin. It
-  takes about 170 ps repeated on M5 at SS, well inside a cycle, so we expect no wire stage.
+  takes about 170 ps repeated on M5 at SS, well inside a cycle, so no wire stage is expected.
 - The top reads at most one column every two cycles. When two instances arrive within a
   cycle of each other, a read can wait one cycle, and the count is then 9.
 
@@ -179,7 +180,7 @@ pointer back. Each is bounded by ``set_max_delay -ignore_clock_latency`` of 0.8 
 
 - The requirement is a bit arrival spread of 200 ps and at most 800 ps to the first
   synchroniser, for every bus at every corner.
-- We place each bus's launch flops together and its first synchroniser stages together. The
+- Each bus's launch flops are placed together, and its first synchroniser stages together. The
   lane band and the core strip lie about 10 to 30 um apart (estimate), so the wire takes
   well under 100 ps and the spread is the one that matters.
 - Hold repair adds no buffer to these paths, because their hold is false. Repair at FF can
@@ -258,64 +259,128 @@ The architecture plans 25,000 cells per partition and 14,000 at the top. Our cou
 The difference to the architecture's figures is room for timing repair. The comparators
 are most of a partition, so ``N_CMP`` = 32 would save about 5,700 cells in each.
 
+Synthesis corrects both estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Synthesized
+     - Corrected estimate
+     - Source
+   * - partition, ``N_CMP`` = 32
+     - 25,000
+     - 26,398
+     - about 26,400
+     - run part-synth-ncmp
+   * - top
+     - 14,000
+     - 20,473
+     - about 20,500
+     - sign-off figure ``synth_cells``, run top-route-4 (the closing run replaces it)
+
+- ``N_CMP`` = 32 is the accepted value nearest the partition estimate. At 64 the partition
+  synthesized to 35,126 cells (run part-synth-ncmp).
+- The top's first count left out most of the overhead capture. That unit alone takes about
+  4,800 cells after placement (run top-place-1), against the 2,000 counted above.
+- No count of the synthesized top by unit is committed. The share of the other units in the
+  difference is therefore not given here.
+- Routed, with clock, hold and slew buffers, the top holds 27,120 logic cells (run
+  top-route-4; the closing run replaces it). Sign-off's ``size`` check passed on it, under
+  the ceiling of 28,000 cells, twice the first estimate.
+
 Partition floorplan
 -------------------
 
-The partition is about 55 x 138 um (2.5:1), 7,590 um2, at 48% utilization.
+The partition is built at 63.18 x 153.36 um (9,689.3 um2), a core of 61.02 x 151.20 um
+(9,226.2 um2) inside a 1.08 um ring, at 48% utilization. The first estimate was about
+55 x 138 um.
 
+- The floorplan hook sizes the core for 48% from the cell area at floorplan (the synthesized
+  netlist with its scan flops), the four lane buffers and the taps, at an aspect ratio of
+  2.5. It rounds the height up to four rows (1.08 um) and the width up to 0.108 um.
+- Four lane bands need at least 4 x 34.29 um = 137.16 um of height, since each band holds a
+  lane buffer and a 0.54 um gap in whole rows. The aspect ratio asks for more, so it sets
+  the height.
+- The die goal is 9,770 um2. The routed partition of run part-route-3 holds 3,292.0 um2 of
+  cells, 49.0 um2 of taps and 1,123.6 um2 of lane buffers, 4,464.6 um2 in all. At 48% that
+  needs a core of 9,301 um2, about 61.0 x 152.5 um at 2.5:1. With the 1.08 um ring the die
+  is about 63.2 x 154.6 um, 9,767 um2, rounded to 9,770 um2.
+- The built die is 80 um2 under that goal, because it was sized from the cells before
+  placement. Utilization is 46.8% after placement (run part-place-1) and 48.4% after routing
+  (run part-route-3; the closing run replaces it). Clock and repair buffers make the
+  difference.
 - The four ``fakeregfile_128x64`` (8.36 x 33.6 um) stand in a column on the east edge, pins
-  facing west. They take 134.4 um of the 138 um edge.
-- Each lane has a band about 34.5 um tall beside its lane buffer. The band's data and clock
-  pins sit at its middle on the west edge, 65 pins on M4 at four tracks a pin (12.5 um).
+  facing west, each centred on its lane band. A band is a quarter of the core height,
+  37.8 um, so 4.2 um lie between stacked lane buffers. Rows stop 2.16 um from each buffer,
+  so no cell stands in those gaps.
+- Each lane's 64 data pins and its clock pin sit at the middle of its band on the west edge,
+  65 pins on M4 at four tracks a pin (12.5 um). ``lane_data[31:0]`` lie south of the clock
+  and ``lane_data[63:32]`` north of it.
 - A lane band takes about 30 um of the width (estimate). The core strip runs between the
   bands and the macro column. The crossbar and output registers sit at mid-height beside
   the east pins.
-- After the lane buffers, 6,466 um2 remain. At 48% that is 3,100 um2 of cells, or
-  0.124 um2 a cell at 25,000 cells.
 - The 132 ``dsk_*`` pins sit on M6 at mid-height over lane buffers 1 and 2, at two tracks a
   pin (0.128 um), which is 16.9 um of edge. M4 would need 6.3 um at one track a pin, but the
-  gaps between the lane buffers add up to 3.6 um. M5 runs north-south and cannot carry an
-  east pin.
-- ``core_clk``, ``scan_clk``, ``cfg_*`` and ``sts_*`` join the same east span, with free
-  tracks either side of each clock. That makes 205 pins and about 26 um, still within the
-  67 um of lane buffers 1 and 2.
+  gap at mid-height between lane buffers 1 and 2 is 4.2 um (87 tracks). M5 runs north-south
+  and cannot carry an east pin.
+- ``core_clk``, ``scan_clk``, ``cfg_*`` and ``sts_*`` join the same east span, with two free
+  places either side of each clock. That makes 205 pins in 207 places, 26.5 um centred on
+  the core's mid-height. Lane buffers 1 and 2 span about 71 um from the foot of one to the
+  top of the other.
 - ``scan_clk`` stands two free tracks from ``core_clk``. The top joins both pins to one net
-  of its core tree; on the south edge, that net ran 100 um round the partition, and the
+  of its core tree. On the south edge, that net ran 100 um round the partition, and the
   partition was clocked up to 112 ps late in shift at FF (wires estimated from placement).
-- Reset, test control other than ``scan_clk`` and the chain inputs sit on the south edge over the core strip,
-  and the chain outputs on the north edge. The top then passes each chain straight up the
-  stack.
+- ``rst_n``, ``test_mode``, ``scan_en`` and the chain inputs sit on the south edge over the
+  core strip, on M5 at four tracks a pin, and the chain outputs on the north edge at the
+  same place. The top then passes each chain straight up the stack.
 - The partition routes to M6.
 
 Top floorplan
 -------------
 
-The top is an L of about 200 x 575 um, about 78,000 um2. The FEC decoder fills the
-northeast notch.
+The top is an L in a bounding box of 199.98 x 635.04 um (126,995 um2), of which the L covers
+about 89,000 um2. The FEC decoder fills the northeast notch, which starts at x = 120.204 um
+and y = 158.76 um. The first estimate was about 200 x 575 um with the notch at x = 115 um
+and y = 140 um. The outline hook draws the L from the partition's LEF, the SRAM's LEF and
+the edge gaps and channels of the top's configuration.
 
-- West column, from west to east: the partition (55 um), a channel with the packer and read
-  registers, the two ``fakeram7_64x256`` (33.25 x 46.8 um) stacked 2.16 um apart with pins
-  facing west, and a channel to the notch. Abutted, the upper SRAM's lowest pin wire broke
-  metal spacing against the lower SRAM. With channels of 10.8 um and a 2.2 um edge gap that is
-  112 um, so the notch's west wall lies at about x = 115 um.
-- The two macros of an instance take 93.6 um of the partition's 138 um height.
-- Four partitions take 552 um of the 575 um height. The 23 um left holds the three channels
-  between partitions and the edge gaps, so those channels are about 5 um. The 12 um limit
-  binds the channels beside the macros.
-- A 10.8 x 138 um channel offers 1,490 um2 to its instance path of about 1,150 flip-flops
-  (about 330 um2 of flops, estimate).
-- The notch starts above ``u_part0``, at about y = 140 um. The foot of the L east of
-  ``u_part0``'s macros, about 88 x 140 um, holds the controller, the overhead capture, the
-  register block and the output registers of ``fec0`` and ``fec1``.
+- West column, from west to east: a 2.16 um edge gap, the partition (63.18 um), a 10.80 um
+  channel with the packer and read registers, the two ``fakeram7_64x256`` (33.25 x 46.8 um)
+  with pins facing west, and a 10.80 um channel to the notch. That is 120.19 um, and the
+  notch's west wall lies on the next site boundary (0.054 um), at x = 120.204 um.
+- Height: edge gaps of 2.70 um at the south and north, four partitions of 153.36 um and
+  three channels of 5.40 um between them, 635.04 um in all.
+- The notch's floor lies in the middle of the channel above ``u_part0``, at
+  y = 2.70 + 153.36 + 2.70 = 158.76 um.
+- The width, 199.98 um, is the architecture's 200 um on the site grid (3,703 sites). It
+  leaves 79.78 um of floor east of the notch's wall. ``fec0`` and ``fec1`` take half of it
+  each, 131 pins at 0.289 um, which is six M5 tracks a pin.
+- The die goal is 127,400 um2. It is this bounding box with the partition at its 9,770 um2
+  goal, which makes the L 0.54 um wider (200.52 x 635.04 um, 127,338 um2). Run top-route-4
+  measured 126,995 um2 (the closing run replaces it).
+- The two SRAMs of an instance are stacked about the partition's mid-height, 2.16 um apart,
+  ``u_ram_even`` south and ``u_ram_odd`` north. Abutted, the upper SRAM's lowest pin wire
+  broke metal spacing against the lower SRAM. A pair takes 95.76 um of the partition's
+  153.36 um height.
+- The channels are 5.40 um between partitions and 10.80 um beside the macros. Run
+  top-route-4 measured 10.80 um from partition to SRAM and 10.81 um from SRAM to notch,
+  against the 12 um limit (the closing run replaces it).
+- A 10.8 x 153.36 um channel offers 1,656 um2 to its instance path of about 1,150
+  flip-flops (about 330 um2 of flops, estimate).
+- The foot of the L, below the notch, is 199.98 x 158.76 um. East of ``u_part0``'s macros it
+  is about 90.6 um wide, and holds the controller, the overhead capture, the register block
+  and the output registers of ``fec0`` and ``fec1``.
 - ``fec2`` and ``fec3`` leave on the notch's west wall beside their macros, ``fec0`` and
   ``fec1`` on its floor. Each output has 131 pins, spread over its SRAM pair's height on
   M4 on the wall, or over half the floor on M5. A wall pin keeps two M4 tracks from every VSS
   rail row, where the grid's last M5 straps have their via stacks.
 - The 1,040 lane pins sit on the west edge, each lane's pins in front of its band. The
   register port, clocks, reset and scan pins (105 in all) sit on the south edge.
-- The top routes to M7. The core stands 0.54 um inside the die; on the notch's wall and
-  floor, M2 and M3 obstructions cover that margin, where detailed routing had put jogs within
-  spacing of the die's edge.
+- The top routes to M7. The core stands 0.54 um inside the die. On the notch's wall and
+  floor, M2 and M3 obstructions cover that margin, where detailed routing had put jogs
+  within spacing of the die's edge.
 
 Clock plan
 ----------
@@ -333,7 +398,7 @@ Clock plan
   delay. A capture flop sees its clock one insertion later, so every input needs delay of
   about the FF insertion plus the flop's hold and 10 ps of uncertainty, less 0.05 ns. At SS
   the input has 2.288 - 0.070 - 0.90 = 1.32 ns for setup, plus the insertion, so that delay
-  costs no setup. We keep the lane trees short, which keeps the 256 delay chains of a
+  costs no setup. The lane trees are kept short, which keeps the 256 delay chains of a
   partition short.
 - The partition's core tree serves the core strip, the read clocks of the four lane buffers
   and the output registers.
@@ -357,6 +422,62 @@ Clock plan
 - The crossings are bounded by data path delay alone, so no tree has to be balanced against
   another domain.
 
+Reset
+-----
+
+``rst_n`` is asynchronous and active low at both levels. It reaches only the clear pins of
+the reset synchronisers, two flops each: the top's core and register synchronisers, and in
+each partition the four lane synchronisers and the core synchroniser. Release then takes two
+edges of each domain's own clock.
+
+The bound
+~~~~~~~~~
+
+- Sign-off asks for a bound on every asynchronous input, as ``set_max_delay
+  -ignore_clock_latency`` with ``set_false_path -hold``. The requirements give no delay for
+  ``rst_n``.
+- It is bounded like a crossing: 800 ps from the top's ``rst_n`` port to every synchroniser.
+  That is the requirements' figure for a Gray bus to its first synchroniser.
+- 800 ps is under the 1.0 ns core period. Every synchroniser of both levels therefore sees a
+  reset edge within one core cycle of the port. An assertion clears every domain within
+  0.8 ns, and a release reaches every synchroniser within 0.8 ns.
+- In shift the tester holds ``rst_n`` against ``scan_clk``. Sign-off then checks recovery
+  and removal from ``scan_clk``, and the bound does not apply.
+
+The split across levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A path into a partition's synchronisers crosses the partition's ``rst_n`` pin. Each level
+times only its own side of that pin. The top sees the partition's timing view, which hides
+the wire behind the pin, and the partition's own run starts at the pin. With the whole
+800 ps at each level, the two sides can add up to 1,600 ps. Flat timing of run top-route-4
+(``make flat-timing``) read this path at -102.6 ps at SS, into ``u_part3``'s ten
+synchroniser flops.
+
+The bound is therefore split at the pin:
+
+- the partition bounds 300 ps from its ``rst_n`` pin to its synchronisers
+  (``flow/dsk_part/dsk_part.sdc``);
+- the top bounds 500 ps from its ``rst_n`` port to the four partition pins, and keeps 800 ps
+  to its own two synchronisers (``flow/dsk_top/dsk_top.sdc``).
+
+Both bounds ignore clock latency and lie end to end on one path, so a path through a
+partition takes at most 500 + 300 = 800 ps, the whole bound.
+
+The shares follow the wires (estimates, at about 170 ps per 260 um of repeated M5 at SS, as
+in Latency to beat 1):
+
+- The top's longest reset wire runs from its port on the south edge, at about x = 105 um,
+  to ``u_part3``'s pin on that partition's south edge, at about x = 42 um and y = 479 um.
+  That is about 540 um, or 350 ps, and leaves 150 ps of the 500 ps for buffers and slew.
+- Inside a partition the pin sits on the south edge, so the farthest synchroniser is at most
+  the partition's height (153 um) and about 40 um across from it. That is about 195 um, or
+  130 ps, and leaves 170 ps of the 300 ps.
+
+The partition signed off with the 300 ps bound (run part-route-4; its worst reset path was
+not read). The top with the 500 ps bound has reached global routing only (run part-route-4).
+The flat figure on ``rst_n`` with both bounds comes from the closing ``make signoff`` run.
+
 Power plan
 ----------
 
@@ -376,13 +497,16 @@ Power plan
 - The macros draw 16 x 3 mW + 8 x 6 mW = 96 mW (estimates).
 - At the architecture's planning density of about 3 W/mm2, the L draws about 0.23 W, of
   which 96 mW are macros (estimate). A partition draws about 23 mW, of which 12 mW are its
-  lane buffers. Those alone give 1.6 W/mm2 over the partition.
+  lane buffers. Those alone give 1.2 W/mm2 over the built partition of 9,689 um2.
+- Sign-off gives 35.1 mW for the partition (run part-route-4) and 228.1 mW for the top
+  (run top-route-4), which counts each partition at its own run's figure and each macro at
+  its estimate (the closing run replaces both).
 
 Threshold voltage mix
 ---------------------
 
 SLVT cells may make up at most 28% of the cells at each level and in all. They leak most
-and add to the static drop. We use them only where timing repair needs them. The project's
+and add to the static drop. They are used only where timing repair needs them. The project's
 report counts them in each level's netlist and over the whole block.
 
 What the reference model confirms
