@@ -40,3 +40,53 @@ top-ci-gp: part-views-placed
 top-early: top-ci-gp
 	signoff run signoff/dsk_top.toml -j 4 --early $(CI_TOP_GP) -D part_views=$(CI_PART_VIEWS) \
 		--out build/signoff/dsk_top.early
+
+# TOP FLOORPLAN AND SCAN CHECK
+# Channels, port sides, the routing layer, SRAM orientation and the eight chains through the
+# four partitions. CI runs it on the early check's global placement; make signoff on the
+# final top. Either script fails the target.
+CI_TOP_REPORTS := build/reports/dsk_top_ci
+FINAL_TOP_REPORTS := build/reports/dsk_top_final
+
+# $(1): the top's database, $(2): the report folder
+define top_floorplan_check
+mkdir -p $(2)
+DSK_ODB=$(1) DSK_REPORT=$(2)/top_channels.rpt \
+	openroad -exit -no_init -threads 4 scripts/top_channels.tcl
+DSK_ODB=$(1) DSK_CONFIG=flow/dsk_top/config.mk DSK_REPORT=$(2)/top_floorplan_check.rpt \
+	openroad -exit -no_init -threads 4 scripts/top_floorplan_check.tcl
+endef
+
+.PHONY: top-floorplan-check top-floorplan-final
+
+top-floorplan-check: top-ci-gp
+	$(call top_floorplan_check,$(CI_TOP_GP),$(CI_TOP_REPORTS))
+
+# no dependency on the flow: make signoff has built the final top before it
+top-floorplan-final:
+	$(call top_floorplan_check,$(TOP_RESULTS)/6_final.odb,$(FINAL_TOP_REPORTS))
+
+# The same check on a copy with one fault of each kind (tests/cases/top_floorplan_bad.tcl)
+# and the routing layer set to M6. The target passes only if the check fails on every fault.
+CI_TOP_BAD := $(CI_TOP_REPORTS)/bad
+TOP_FLOORPLAN_FAULTS := fec0-notch-floor top-routing-layer port-layers sram-orientation scan-chain-3
+
+.PHONY: top-floorplan-bad top-floorplan-bad-run
+
+top-floorplan-bad: top-ci-gp
+	$(MAKE) --no-print-directory top-floorplan-bad-run
+
+top-floorplan-bad-run:
+	mkdir -p $(CI_TOP_BAD)
+	DSK_ODB=$(CI_TOP_GP) DSK_BAD_ODB=$(CI_TOP_BAD)/bad.odb \
+		openroad -exit -no_init tests/cases/top_floorplan_bad.tcl
+	sed 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M6/' flow/dsk_top/config.mk \
+		> $(CI_TOP_BAD)/config.mk
+	if DSK_ODB=$(CI_TOP_BAD)/bad.odb DSK_CONFIG=$(CI_TOP_BAD)/config.mk DSK_REPORT=$(CI_TOP_BAD)/check.rpt \
+		openroad -exit -no_init -threads 4 scripts/top_floorplan_check.tcl; then \
+		echo "top-floorplan-bad: the check passed a faulty database"; exit 1; \
+	fi
+	for item in $(TOP_FLOORPLAN_FAULTS); do \
+		grep -q "^FAIL $$item " $(CI_TOP_BAD)/check.rpt || { echo "top-floorplan-bad: no FAIL on $$item"; exit 1; }; \
+	done
+	echo "top-floorplan-bad: every fault failed the check"

@@ -48,3 +48,25 @@ flat-timing:
 ir-sum:
 	python3 scripts/ir_sum.py --partition $(REPORTS_PART)/report.json --top $(REPORTS_TOP)/report.json \
 		--report $(REPORTS_DIR)/ir_sum.rpt
+
+# HOLD GAP
+# The flow's hold figure after global routing against sign-off's extraction at FF, over the
+# endpoints within 30 ps. It fails when a gap exceeds the level's repair margin, the last
+# HOLD_SLACK_MARGIN of its config.mk. It runs in the flow's environment.
+HOLD_GAP_WINDOW := 30
+hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(1) | tail -n 1)
+
+# $(1): the level's ORFS command, $(2): its config.mk, $(3): its signoff folder, $(4): report name
+define hold_gap
+mkdir -p $(abspath $(REPORTS_DIR))
+DSK_HOLD_ODB=5_1_grt.odb DSK_HOLD_SDC=5_1_grt.sdc DSK_HOLD_SPEF=$(abspath $(3))/parasitics/FF.spef \
+	DSK_HOLD_WINDOW=$(HOLD_GAP_WINDOW) DSK_HOLD_MARGIN=$(call hold_margin,$(2)) \
+	DSK_REPORT=$(abspath $(REPORTS_DIR))/$(4) \
+	$(1) NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/scripts/hold_gap.tcl RUN_LOG_NAME_STEM=hold_gap run
+endef
+
+.PHONY: hold-gap
+
+hold-gap:
+	$(call hold_gap,$(DSK_PART_ORFS),$(DSK_PART_CONFIG),$(REPORTS_PART),hold_gap_dsk_part.rpt)
+	$(call hold_gap,$(TOP_ORFS),$(TOP_CONFIG),$(REPORTS_TOP),hold_gap_dsk_top.rpt)

@@ -58,11 +58,15 @@ run_step refmodel python3 model/dsk_model.py --self-test
 run_step xcheck make xcheck
 run_step merged_registers bash scripts/merged_registers.sh
 run_step part_bench signoff_step build/signoff/dsk_part.ci signoff/dsk_part.toml --only lock,design,bench
+run_step part_coverage signoff_step build/signoff/dsk_part.ci_coverage signoff/dsk_part.toml --only coverage -j 4
 run_step part_mutants signoff_step build/signoff/dsk_part.ci_mutants signoff/dsk_part.toml --only mutants -j 8
 run_step top_bench signoff_step build/signoff/dsk_top.ci signoff/dsk_top.toml --only lock,design,bench
+run_step top_coverage signoff_step build/signoff/dsk_top.ci_coverage signoff/dsk_top.toml --only coverage -j 4
 run_step top_mutants signoff_step build/signoff/dsk_top.ci_mutants signoff/dsk_top.toml --only mutants -j 8
 run_step part_flow make part-ci
 run_step top_early top_early
+run_step top_floorplan make top-floorplan-check
+run_step top_floorplan_bad make top-floorplan-bad
 
 echo "${passed} passed, ${failed} failed"
 if (( failed > 0 )); then

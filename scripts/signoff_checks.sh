@@ -29,11 +29,15 @@ run_check scan_flush_top make --no-print-directory scan-flush-top
 run_check four_state make --no-print-directory xcheck
 run_check flat_timing make --no-print-directory flat-timing
 run_check ir_sum make --no-print-directory ir-sum
+# Both levels: the flow's hold repair margin against its gap to sign-off's extraction at FF
+run_check hold_gap make --no-print-directory hold-gap
 # Partition: lane clock skew and insertion from the pin at SS, TT and FF, Gray-bus bounds
 # and spread, SLVT share, utilization
 run_check part_reports make --no-print-directory part-route-reports
 # Top: channels, cells of all levels and SLVT share
 run_check top_reports make --no-print-directory top-final-reports
+# Top: port sides, routing layer, SRAM orientation and the scan chains through the partitions
+run_check top_floorplan make --no-print-directory top-floorplan-final
 
 echo "SIGNOFF CHECKS"
 for line in "${results[@]}"; do
