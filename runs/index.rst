@@ -184,6 +184,17 @@ estimated from placement. Area is the standard-cell area without macros.
      - not a run
      - not a run
      - `Run evidence behind the flow's settings <flow-history.rst>`_
+   * - acceptance-1
+     - 7e3ab5b; bench changes uncommitted
+     - dsk_top
+     - RTL simulation, 16 lanes at +100 and -100 ppm, 180 ns lane and 250 ns instance skew; no buffer overflow
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - `Acceptance simulation: 16 lanes at +100 and -100 ppm with full skew <acceptance-1.rst>`_
 
 Bench runs that changed the design:
 

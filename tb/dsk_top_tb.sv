@@ -342,6 +342,149 @@ module dsk_top_tb;
     fail($sformatf("watchdog: test %s did not end within %0.0f ns", test_name, watchdog_ns));
   end
 
+  // BUFFER FILL
+  // The acceptance runs measure the peak fill of every lane and instance buffer from the
+  // design's own pointers. Reading inside the design is not allowed in the sign-off bench,
+  // which also runs on netlists, so this part is built only with DSK_BUFFER_FILL defined.
+  // Each view is sampled mid-cycle on the clock that moves both of its pointers.
+`ifdef DSK_BUFFER_FILL
+  localparam int LANE_DEPTH_WORDS = 128;
+  localparam int INSTANCE_DEPTH_COLUMNS = 128;
+  localparam int MACRO_DEPTH_ROWS = 64;
+
+  bit fill_checked;
+  wire [7:0] lane_write_pointer [16];
+  wire [7:0] lane_read_seen [16];        // read pointer as the full test sees it, lane clock
+  wire [7:0] lane_write_seen [16];       // write pointer as the read side sees it, core clock
+  wire [7:0] lane_read_pointer [16];
+  wire       lane_overflow [16];
+  wire [7:0] instance_held [4];
+  wire [6:0] instance_read_pointer [4];
+  wire       instance_full_event [4];
+  int lane_peak_full_test [16];
+  real lane_peak_ns [16];
+  int lane_peak_read_side [16];
+  int instance_peak [4];
+  real instance_peak_ns [4];
+  int macro_peak [4][2];                 // by instance: even and odd macro
+
+`define DSK_LANE_PROBE(LANE, PART, K) \
+  assign lane_write_pointer[LANE] = dut.u_part``PART.u_lane_rx``K.write_pointer; \
+  assign lane_read_seen[LANE] = dut.u_part``PART.u_lane_rx``K.read_binary; \
+  assign lane_overflow[LANE] = dut.u_part``PART.u_lane_rx``K.overflow; \
+  assign lane_write_seen[LANE] = dut.u_part``PART.u_core.u_lane_read``K.write_binary; \
+  assign lane_read_pointer[LANE] = dut.u_part``PART.u_core.u_lane_read``K.read_pointer;
+
+`define DSK_INSTANCE_PROBE(SLICE) \
+  assign instance_held[SLICE] = dut.u_buffer``SLICE.held; \
+  assign instance_read_pointer[SLICE] = dut.u_buffer``SLICE.read_pointer; \
+  assign instance_full_event[SLICE] = dut.u_buffer``SLICE.full_event;
+
+  `DSK_LANE_PROBE(0, 0, 0)
+  `DSK_LANE_PROBE(1, 0, 1)
+  `DSK_LANE_PROBE(2, 0, 2)
+  `DSK_LANE_PROBE(3, 0, 3)
+  `DSK_LANE_PROBE(4, 1, 0)
+  `DSK_LANE_PROBE(5, 1, 1)
+  `DSK_LANE_PROBE(6, 1, 2)
+  `DSK_LANE_PROBE(7, 1, 3)
+  `DSK_LANE_PROBE(8, 2, 0)
+  `DSK_LANE_PROBE(9, 2, 1)
+  `DSK_LANE_PROBE(10, 2, 2)
+  `DSK_LANE_PROBE(11, 2, 3)
+  `DSK_LANE_PROBE(12, 3, 0)
+  `DSK_LANE_PROBE(13, 3, 1)
+  `DSK_LANE_PROBE(14, 3, 2)
+  `DSK_LANE_PROBE(15, 3, 3)
+  `DSK_INSTANCE_PROBE(0)
+  `DSK_INSTANCE_PROBE(1)
+  `DSK_INSTANCE_PROBE(2)
+  `DSK_INSTANCE_PROBE(3)
+
+  // The full test sees the write pointer against the synchronised read pointer, so it never
+  // sees fewer words than are held. The read side never sees more.
+  for (genvar lane = 0; lane < 16; lane++) begin : lane_fill
+    always @(negedge lane_clk[lane]) begin
+      int seen;
+      if (fill_checked) begin
+        seen = int'(8'(lane_write_pointer[lane] - lane_read_seen[lane]));
+        if (seen > lane_peak_full_test[lane]) begin
+          lane_peak_full_test[lane] = seen;
+          lane_peak_ns[lane] = $realtime;
+        end
+        if (lane_overflow[lane]) fail($sformatf("lane %0d: lane buffer overflow with %0d words seen by the full test", lane, seen));
+      end
+    end
+
+    always @(negedge core_clk) begin
+      int seen;
+      if (fill_checked) begin
+        seen = int'(8'(lane_write_seen[lane] - lane_read_pointer[lane]));
+        if (seen > lane_peak_read_side[lane]) lane_peak_read_side[lane] = seen;
+      end
+    end
+  end
+
+  // Column c lies in macro c[0], so the even macro holds the columns from the read pointer
+  // on whose pointer is even.
+  for (genvar slice = 0; slice < 4; slice++) begin : instance_fill
+    always @(negedge core_clk) begin
+      int held;
+      int even;
+      if (fill_checked) begin
+        held = int'(instance_held[slice]);
+        even = (held + (instance_read_pointer[slice][0] ? 0 : 1)) / 2;
+        if (held > instance_peak[slice]) begin
+          instance_peak[slice] = held;
+          instance_peak_ns[slice] = $realtime;
+        end
+        if (even > macro_peak[slice][0]) macro_peak[slice][0] = even;
+        if (held - even > macro_peak[slice][1]) macro_peak[slice][1] = held - even;
+        if (instance_full_event[slice]) fail($sformatf("instance %0d: column discarded by a full instance buffer", slice));
+      end
+    end
+  end
+
+  task automatic start_fill_check();
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_peak_full_test[lane] = 0;
+      lane_peak_read_side[lane] = 0;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      instance_peak[slice] = 0;
+      macro_peak[slice][0] = 0;
+      macro_peak[slice][1] = 0;
+    end
+    fill_checked = 1'b1;
+    note("buffer fill measured from here");
+  endtask
+
+  // A buffer that reaches its depth fails, even without a discarded word.
+  task automatic report_fill();
+    int lane_most;
+    int instance_most;
+    lane_most = 0;
+    instance_most = 0;
+    for (int lane = 0; lane < 16; lane++) begin
+      $display("FILL lane %0d partition %0d physical %0d: peak %0d of %0d words seen by the full test (first at %0.1f ns), %0d by the read side",
+               lane, lane / 4, lane % 4, lane_peak_full_test[lane], LANE_DEPTH_WORDS, lane_peak_ns[lane], lane_peak_read_side[lane]);
+      if (lane_peak_full_test[lane] > lane_most) lane_most = lane_peak_full_test[lane];
+      if (lane_peak_full_test[lane] >= LANE_DEPTH_WORDS)
+        fail($sformatf("lane %0d: lane buffer reached %0d of %0d words", lane, lane_peak_full_test[lane], LANE_DEPTH_WORDS));
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      $display("FILL instance %0d: peak %0d of %0d columns (first at %0.1f ns); even macro %0d of %0d rows, odd macro %0d of %0d rows",
+               slice, instance_peak[slice], INSTANCE_DEPTH_COLUMNS, instance_peak_ns[slice], macro_peak[slice][0], MACRO_DEPTH_ROWS,
+               macro_peak[slice][1], MACRO_DEPTH_ROWS);
+      if (instance_peak[slice] > instance_most) instance_most = instance_peak[slice];
+      if (instance_peak[slice] >= INSTANCE_DEPTH_COLUMNS)
+        fail($sformatf("instance %0d: instance buffer reached %0d of %0d columns", slice, instance_peak[slice], INSTANCE_DEPTH_COLUMNS));
+    end
+    $display("FIGURE lane_buffer_peak_words %0d", lane_most);
+    $display("FIGURE instance_buffer_peak_columns %0d", instance_most);
+  endtask
+`endif
+
   // OUTPUT CHECKER
   // Samples the fec outputs mid-cycle. Every beat is compared word for word with the transmitted stream.
   bit check_on;
@@ -1256,6 +1399,9 @@ module dsk_top_tb;
     logic [31:0] ctrl;
     power_on();
     reset_and_settle(200.0);
+`ifdef DSK_BUFFER_FILL
+    start_fill_check();
+`endif
     reg_expect(ADDRESS_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL after reset");
     check_constant_registers();
     ctrl = CTRL_RESET;
@@ -1274,6 +1420,9 @@ module dsk_top_tb;
     if (streams != 1) fail($sformatf("%0d output streams, expected one", streams));
     if (som_count == 0) fail("no som seen on the output");
     finish_throughput();
+`ifdef DSK_BUFFER_FILL
+    report_fill();
+`endif
   endtask
 
   task automatic test_lane_stop();
