@@ -10,6 +10,7 @@ include flow/dsk_top.mk
 include flow/ci.mk
 include flow/reports.mk
 include flow/tests.mk
+include flow/handoff.mk
 
 .PHONY: help ci bench mutants refmodel lock signoff
 
@@ -23,6 +24,7 @@ help:
 	@echo "make scan-flush-part, make scan-flush-top  shift every scan chain of the routed netlists"
 	@echo "make xcheck    four-state run of both levels' RTL: no control output unknown after reset"
 	@echo "make signoff   both levels from RTL to GDS, their whole signoff runs, then the project's own checks"
+	@echo "make handoff, make gray-bus  hand-off views of both levels (build/handoff); per-lane Gray-bus report (build/reports)"
 
 ci:
 	bash scripts/ci.sh

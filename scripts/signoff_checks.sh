@@ -28,6 +28,8 @@ run_check scan_flush_part make --no-print-directory scan-flush-part
 run_check scan_flush_top make --no-print-directory scan-flush-top
 run_check four_state make --no-print-directory xcheck
 run_check flat_timing make --no-print-directory flat-timing
+# Every lane's write and read pointer buses, flat: spread and delay at SS and FF
+run_check gray_bus make --no-print-directory gray-bus
 run_check ir_sum make --no-print-directory ir-sum
 # Both levels: the flow's hold repair margin against its gap to sign-off's extraction at FF
 run_check hold_gap make --no-print-directory hold-gap
