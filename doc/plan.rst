@@ -284,8 +284,57 @@ Synthesis corrects both estimates:
   synthesized to 35,126 cells (run part-synth-ncmp).
 - The top's first count left out most of the overhead capture. That unit alone takes about
   4,800 cells after placement (run top-place-1), against the 2,000 counted above.
-- No count of the synthesized top by unit is committed. The share of the other units in the
-  difference is therefore not given here.
+- ``make top-units`` synthesizes the top again with each unit kept as a module of its own,
+  and counts its cells by unit (``scripts/top_units.tcl``; excerpt in
+  ``runs/dsk_top/top-units.txt``, on the partition views of run part-route-5). The kept
+  boundaries cost 224 cells against the flow's flat synthesis of run top-route-5 (20,709
+  against 20,485, each with a macro counted as one cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Estimate, cells
+     - Synthesized, cells
+     - Synthesized, flip-flops
+   * - four instance paths (the ``dsk_inst_buffer`` instances, 8 SRAM macros among their
+       cells)
+     - 6,400
+     - 10,408
+     - 3,288
+   * - overhead capture
+     - 2,000
+     - 6,732
+     - 1,897
+   * - register block and port
+     - 2,000
+     - 1,520
+     - 224
+   * - frame locks and alignment controller
+     - 400
+     - 2,030
+     - 274
+   * - port buffers
+     - 1,700
+     - 0 (placement inserts them)
+     -
+   * - clock muxes and reset synchronisers
+     - 300
+     - 14 (clock tree synthesis adds the trees)
+     - 4
+   * - the four partitions (hard macros) and the top module's own cells
+     -
+     - 5
+     - 0
+   * - total
+     - 12,800
+     - 20,709
+     - 5,687
+
+- The overhead capture is 4,700 cells over its estimate, the instance paths 4,000 and the
+  frame locks and alignment controller 1,600. Together they make the difference.
+- The corrected estimate for the top is about 20,500 cells at synthesis. Placement adds the
+  port buffers and timing repair, and clock tree synthesis the trees.
 - Routed, with clock, hold and slew buffers, the top holds 27,120 logic cells (run
   top-route-4; the closing run replaces it). Sign-off's ``size`` check passed on it, under
   the ceiling of 28,000 cells, twice the first estimate.

@@ -70,3 +70,21 @@ endef
 hold-gap:
 	$(call hold_gap,$(DSK_PART_ORFS),$(DSK_PART_CONFIG),$(REPORTS_PART),hold_gap_dsk_part.rpt)
 	$(call hold_gap,$(TOP_ORFS),$(TOP_CONFIG),$(REPORTS_TOP),hold_gap_dsk_top.rpt)
+
+# TOP CELLS BY UNIT
+# The top synthesized again with every unit kept as its own module, so that each cell keeps
+# its unit's name. The flow's own synthesis flattens all but the instance buffers, and
+# Yosys's combinational cells then carry no unit name. The kept boundaries stop some
+# optimisation across units: the total differs a little from the flow's synthesis.
+TOP_UNITS_WORK := $(CURDIR)/build/top_units
+TOP_UNIT_MODULES := dsk_inst_buffer dsk_frame_lock dsk_align_ctrl dsk_oh_capture dsk_reg_port \
+	dsk_reg_file dsk_clock_mux dsk_reset_sync
+
+.PHONY: top-units
+
+top-units: $(TOP_PART_VIEWS_STAGE)
+	rm -rf $(TOP_UNITS_WORK)
+	$(TOP_ORFS) WORK_HOME=$(TOP_UNITS_WORK) SYNTH_KEEP_MODULES='$(TOP_UNIT_MODULES)' \
+		do-yosys-canonicalize do-yosys do-1_synth
+	DSK_ODB=$(TOP_UNITS_WORK)/results/asap7/dsk_top/base/1_synth.odb DSK_REPORT=$(REPORTS_DIR)/top_units.rpt \
+		openroad -exit -no_init scripts/top_units.tcl
