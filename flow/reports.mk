@@ -88,3 +88,20 @@ top-units: $(TOP_PART_VIEWS_STAGE)
 		do-yosys-canonicalize do-yosys do-1_synth
 	DSK_ODB=$(TOP_UNITS_WORK)/results/asap7/dsk_top/base/1_synth.odb DSK_REPORT=$(REPORTS_DIR)/top_units.rpt \
 		openroad -exit -no_init scripts/top_units.tcl
+
+# README PICTURES
+# Both levels' routed layouts, drawn headless and reduced to 256 colours so that the committed
+# pictures stay small. The top leaves out M1, M2, M8 and M9, which hide the cells and the L.
+PICTURES_DIR := $(REPORTS_DIR)/pictures
+
+.PHONY: pictures
+
+pictures:
+	mkdir -p $(PICTURES_DIR)
+	DSK_ODB=$(DSK_PART_RESULTS)/6_final.odb DSK_IMAGE=$(PICTURES_DIR)/dsk_part_full.png DSK_WIRES=1 \
+		DSK_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
+	magick $(PICTURES_DIR)/dsk_part_full.png -resize 400x -colors 256 PNG8:$(PICTURES_DIR)/dsk_part.png
+	DSK_ODB=$(TOP_RESULTS)/6_final.odb DSK_IMAGE=$(PICTURES_DIR)/dsk_top_full.png DSK_WIRES=1 \
+		DSK_HIDE="M1 M2 M8 M9" DSK_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init scripts/layout_picture.tcl
+	magick $(PICTURES_DIR)/dsk_top_full.png -resize 400x -colors 256 PNG8:$(PICTURES_DIR)/dsk_top.png

@@ -67,6 +67,7 @@ run_step part_flow make part-ci
 run_step top_early top_early
 run_step top_floorplan make top-floorplan-check
 run_step top_floorplan_bad make top-floorplan-bad
+run_step eco_wires_cases make eco-wires-cases
 
 echo "${passed} passed, ${failed} failed"
 if (( failed > 0 )); then

@@ -31,6 +31,8 @@ run_check flat_timing make --no-print-directory flat-timing
 # Every lane's write and read pointer buses, flat: spread and delay at SS and FF
 run_check gray_bus make --no-print-directory gray-bus
 run_check ir_sum make --no-print-directory ir-sum
+# Top: the ECO stage kept the wires of every net (routed database before it against the final)
+run_check eco_wires make --no-print-directory eco-wires
 # Both levels: the flow's hold repair margin against its gap to sign-off's extraction at FF
 run_check hold_gap make --no-print-directory hold-gap
 # Partition: lane clock skew and insertion from the pin at SS, TT and FF, Gray-bus bounds

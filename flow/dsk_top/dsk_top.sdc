@@ -154,6 +154,9 @@ if {$mode eq "flow"} {
         }
     }
     set_input_delay {*}$scan -min 0 -add_delay $shift_only_inputs
+    # rst_n has no input delay in func, so its bounds start unclocked at 0. The -min arrival
+    # above would leave it no -max arrival, and its bounds untimed: an unclocked -max keeps them.
+    set_input_delay 0 -max -add_delay [get_ports rst_n]
     set shift_only_outputs {}
     foreach port [all_outputs] {
         if {![string match scan_out* [get_name $port]]} {

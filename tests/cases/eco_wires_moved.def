@@ -1,0 +1,11 @@
+VERSION 5.8 ;
+DESIGN tiny ;
+UNITS DISTANCE MICRONS 1000 ;
+NETS 2 ;
+    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED M2 ( 100 200 ) ( 400 * )
+      NEW M3 ( 400 200 ) ( * 800 ) ;
+    - b ( u2 Y ) ( u3 A ) + USE SIGNAL
+      + ROUTED M2 ( 500 200 ) ( 950 * ) ;
+END NETS
+END DESIGN
