@@ -59,8 +59,9 @@ proc flat::library_files {corner} {
     return $files
 }
 
-# Runs a command with its messages captured, then prints them. Any warning fails the run.
-proc flat::checked {what command} {
+# Runs a command with its messages captured, then prints them. Any warning fails the run,
+# except those that match a pattern of the list "expected".
+proc flat::checked {what command {expected {}}} {
     sta::redirect_string_begin
     set failed [catch {uplevel #0 $command} message]
     set text [sta::redirect_string_end]
@@ -72,7 +73,16 @@ proc flat::checked {what command} {
     }
     set warnings {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(Warning|Error)} $line]} {
+        if {![regexp {^(Warning|Error)} $line]} {
+            continue
+        }
+        set known 0
+        foreach pattern $expected {
+            if {[regexp -- $pattern $line]} {
+                set known 1
+            }
+        }
+        if {!$known} {
             lappend warnings $line
         }
     }
@@ -269,8 +279,12 @@ proc flat::release_partition_clock_pins {} {
 proc flat::read_constraints {top_sdcs part_sdc} {
     variable partitions
     set ::clock_tree_built 1
+    # The top's bound on rst_n to the partition pins is its share of the 800 ps bound. Flat,
+    # those pins are hierarchical and no endpoint: the bound drops out, and the 800 ps bound
+    # from the port times the whole path into each partition's synchronisers.
+    set partition_reset_pins {^Warning 1551: .* line [0-9]+, 'u_part[0-3]/rst_n' is not a valid endpoint\.$}
     foreach top_sdc $top_sdcs {
-        checked "read_sdc $top_sdc" [list read_sdc $top_sdc]
+        checked "read_sdc $top_sdc" [list read_sdc $top_sdc] [list $partition_reset_pins]
     }
     release_partition_clock_pins
     set crossings [sdc_section $part_sdc CROSSINGS]
