@@ -7,8 +7,8 @@ plan or the specification. A state stays open until the named test or run has pa
 
 The states come from the partition bench at commit 243a06d, the top bench and the probe at
 commit 7f494f5, and the partition's sign-off at commit 5befc77. The layout states of DR-7
-and DR-8 come from runs part-route-3 and top-route-4, the latest routed layouts of the
-partition and the top. The closing ``make signoff`` run gives their final figures.
+and DR-8 come from runs part-route-5 and top-route-5, the partition and the top of one
+``make signoff`` on a clean checkout of commit 57ba4d4.
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +89,11 @@ partition and the top. The closing ``make signoff`` run gives their final figure
        marker word.
      - ``scripts/latency.sh`` (no marker word read before its address) and the Gray-bus
        report (both bounds)
-     - passed in simulation. Routed partition: all 28 crossings into a synchroniser,
-       the eight Gray buses among them, pass both bounds. The widest spread is 41.5 ps at
-       SS, on lane 2's write pointer, with 150.5 ps to its first stage
-       (``scripts/crossing_report.tcl``, run part-route-3). The per-lane report of all 16
-       lanes from flat timing comes from the closing run.
+     - passed in simulation. Routed partition: every crossing into a synchroniser, the
+       eight Gray buses among them, passes both bounds at SS, TT and FF
+       (``scripts/crossing_report.tcl``, run part-route-5). The per-lane report of all 16
+       lanes from flat timing of the routed top (``make gray-bus``) is open: see
+       ``signoff/pending``, row ``gray_bus``.
    * - DR-8
      - Each level took the whole 3% of IR drop. The drops add, so a partition at 2.5%
        inside a top at 2.5% leaves its cells 5% down.
@@ -101,9 +101,9 @@ partition and the top. The closing ``make signoff`` run gives their final figure
      - 1% inside a partition and 2% at the top, in the locked limits, with the sum in the
        project's report. The top is fed at stated points on its M9 straps.
      - signoff ``ir`` at each level and the project's sum
-     - passed: partition VDD 0.995% and VSS 0.974% (run part-route-3), top VDD 1.807%
-       and VSS 1.405% (run top-route-4), sum VDD 2.802% and VSS 2.380% (``make ir-sum``).
-       The closing run repeats it.
+     - passed: partition VDD 0.975% and VSS 0.964% (run part-route-5), top VDD 1.509%
+       and VSS 1.345% (run top-route-5), sum VDD 2.485% and VSS 2.310% (``make ir-sum`` in
+       the same ``make signoff``).
    * - DR-9
      - Four 33.6 um lane buffers take 134.4 um of the 138 um east edge. 132 pins need at
        least 6.3 um on M4, and M5 runs north-south.

@@ -7,9 +7,9 @@ placed copies of the partition ``dsk_part``, eight ``fakeram7_64x256`` and sixte
 streams into the decoder that sits in its notch. Its ports and registers are specified in
 the interface description, and the plan derives the outline and budgets given here.
 
-A measured figure names its run. A figure marked "the closing run replaces it" comes from
-the latest run of its level, and the ``make signoff`` run that closes the design gives the
-final one.
+A measured figure names its run. Most figures come from runs part-route-5 and top-route-5,
+one ``make signoff`` on a clean checkout of commit 57ba4d4. A figure still marked "the
+closing run replaces it" comes from an earlier run.
 
 Outline
 -------
@@ -38,7 +38,7 @@ The block is an L. Coordinates are in um from the southwest corner of the die.
      - below the notch, 199.98 x 158.76 um: controller, overhead capture, register block,
        ``fec0`` and ``fec1`` output registers
 
-Run top-route-4 measured the die at 126,995 um2 (the closing run replaces it).
+Runs top-route-4 and top-route-5 measured the die at 126,995 um2.
 
 Notch interface
 ---------------
@@ -132,8 +132,8 @@ Clocks
 ------
 
 Each clock is defined at its port. The table gives the tree that the block has behind each
-pin, from the flat timing of the whole hierarchy (``make flat-timing`` on runs top-route-4
-and part-route-3; the closing run replaces it).
+pin, from the flat timing of the whole hierarchy (``make flat-timing``, commit 84121c7, on
+runs top-route-5 and part-route-5, the release run of commit 57ba4d4).
 
 .. list-table::
    :header-rows: 1
@@ -145,12 +145,13 @@ and part-route-3; the closing run replaces it).
    * - ``core_clk``
      - the top's clock mux and core tree: 5,612 top registers, the 8 SRAMs, and the four
        partitions' ``core_clk`` pins, each with the partition's own mux and tree
-     - 570.5 ps at SS, 396.1 ps at FF, from the pin (limit 600 ps)
-     - 68.2 ps at SS, 57.5 ps at FF, over the registers of both levels (limit 100 ps)
+     - 596.2 ps at SS, 420.6 ps at FF, from the pin (limit 600 ps)
+     - 100.4 ps at SS (over the limit), 91.9 ps at FF, over the registers of both levels
+       (limit 100 ps)
    * - ``lane_clk<k>``
-     - a wire at the top (up to 10.3 ps at SS), then the partition's clock mux and lane tree
-     - 142.6 ps at SS and 83.7 ps at FF at worst, from the partition pin (limit 350 ps)
-     - 37.1 ps at SS and 23.6 ps at FF at worst (limit 80 ps)
+     - a wire at the top (up to 10.4 ps at SS), then the partition's clock mux and lane tree
+     - 143.4 ps at SS and 84.0 ps at FF at worst, from the partition pin (limit 350 ps)
+     - 36.9 ps at SS and 23.5 ps at FF at worst (limit 80 ps)
    * - ``reg_clk``
      - the top's clock mux and register tree, over the register block in the foot
      - no committed figure
@@ -174,8 +175,9 @@ and part-route-3; the closing run replaces it).
   ``reg_clk`` is committed.
 - Inside the hierarchy, the top feeds each partition's ``core_clk`` pin by a wire of its own
   and brings the pin to the top registers' mean arrival less the partition's insertion from
-  its timing view (169.5 ps at SS). In flat timing the partitions' registers were 15.5 ps
-  after the top's on average at SS (run top-route-4).
+  its timing view (169.9 ps at SS in run top-route-5). In flat timing the partitions'
+  registers were 28.4 ps after the top's on average at SS, and 12.1 ps at FF (run
+  top-route-5).
 - The rates are in the specification (Clocks and rates): ``core_clk`` 1.0 GHz,
   ``lane_clk<k>`` 437 MHz +/-100 ppm, ``reg_clk`` 200 MHz, ``scan_clk`` 100 MHz.
 
@@ -259,9 +261,12 @@ Reset
 
 - The plan (Reset) derives the split. Before it, each level took the whole 800 ps, and flat
   timing read -102.6 ps at SS on ``rst_n`` into ``u_part3``'s synchronisers (run
-  top-route-4). The partition signed off with its 300 ps (run part-route-4). The top with
-  its 500 ps has reached global routing only, and the flat figure comes from the closing
-  run.
+  top-route-4). The partition signed off with its 300 ps (runs part-route-4 and
+  part-route-5).
+- The top missed its 500 ps at sign-off: -282.2 ps at SS into ``u_part3/rst_n`` (run
+  top-route-5). The partition's view asks for 102.3 ps of setup at the pin, so the top's
+  wire has 397.7 ps. Flat, ``rst_n`` reads -161.0 ps into ``u_part3``'s synchronisers
+  against the whole 800 ps. The split is open (the plan, Reset).
 - In ``shift`` the tester holds ``rst_n`` for 40% of the scan period against ``scan_clk``,
   and sign-off checks recovery and removal.
 - A lane clock may be stopped while ``rst_n`` is low, for example while its CDR has not
@@ -282,7 +287,7 @@ Scan
 - Inputs and outputs have 40% of the scan period each way (4.0 ns).
 - The chains held 1,571 to 2,275 flops in run top-route-3. A load of the longest chain takes
   2,275 cycles, 22.75 us at 100 MHz. ``make scan-flush-top`` shifted every chain of the
-  routed netlists of run top-route-4 with 0 mismatches (the closing run replaces both).
+  routed netlists of run top-route-5 with 0 mismatches.
 
 Power
 -----
@@ -322,16 +327,16 @@ Power
      - Top (limit 2%)
      - Sum (limit 3%)
    * - ``VDD``
-     - 0.995%
-     - 1.807%
-     - 2.802%
+     - 0.975%
+     - 1.509%
+     - 2.485%
    * - ``VSS``
-     - 0.974%
-     - 1.405%
-     - 2.380%
+     - 0.964%
+     - 1.345%
+     - 2.310%
 
-The partition's drop is from run part-route-3, the top's from run top-route-4, and the sum
-from ``make ir-sum`` on both (the closing run replaces them).
+The partition's drop is from run part-route-5, the top's from run top-route-5, and the sum
+from ``make ir-sum`` in the same ``make signoff`` (commit 57ba4d4).
 
 SRAM power estimates
 ~~~~~~~~~~~~~~~~~~~~

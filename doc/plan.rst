@@ -278,7 +278,7 @@ Synthesis corrects both estimates:
      - 14,000
      - 20,473
      - about 20,500
-     - sign-off figure ``synth_cells``, run top-route-4 (the closing run replaces it)
+     - sign-off figure ``synth_cells``, runs top-route-4 and top-route-5
 
 - ``N_CMP`` = 32 is the accepted value nearest the partition estimate. At 64 the partition
   synthesized to 35,126 cells (run part-synth-ncmp).
@@ -335,9 +335,9 @@ Synthesis corrects both estimates:
   frame locks and alignment controller 1,600. Together they make the difference.
 - The corrected estimate for the top is about 20,500 cells at synthesis. Placement adds the
   port buffers and timing repair, and clock tree synthesis the trees.
-- Routed, with clock, hold and slew buffers, the top holds 27,120 logic cells (run
-  top-route-4; the closing run replaces it). Sign-off's ``size`` check passed on it, under
-  the ceiling of 28,000 cells, twice the first estimate.
+- Routed, with clock, hold and slew buffers, the top holds 28,685 logic cells (run
+  top-route-5, ``make top-final-reports``), and all levels 136,721. Sign-off's ``size``
+  check passed on that run.
 
 Partition floorplan
 -------------------
@@ -357,9 +357,8 @@ The partition is built at 63.18 x 153.36 um (9,689.3 um2), a core of 61.02 x 151
   needs a core of 9,301 um2, about 61.0 x 152.5 um at 2.5:1. With the 1.08 um ring the die
   is about 63.2 x 154.6 um, 9,767 um2, rounded to 9,770 um2.
 - The built die is 80 um2 under that goal, because it was sized from the cells before
-  placement. Utilization is 46.8% after placement (run part-place-1) and 48.4% after routing
-  (run part-route-3; the closing run replaces it). Clock and repair buffers make the
-  difference.
+  placement. Utilization is 46.8% after placement (run part-place-1) and 48.9% after routing
+  (run part-route-5). Clock and repair buffers make the difference.
 - The four ``fakeregfile_128x64`` (8.36 x 33.6 um) stand in a column on the east edge, pins
   facing west, each centred on its lane band. A band is a quarter of the core height,
   37.8 um, so 4.2 um lie between stacked lane buffers. Rows stop 2.16 um from each buffer,
@@ -407,15 +406,15 @@ the edge gaps and channels of the top's configuration.
   leaves 79.78 um of floor east of the notch's wall. ``fec0`` and ``fec1`` take half of it
   each, 131 pins at 0.289 um, which is six M5 tracks a pin.
 - The die goal is 127,400 um2. It is this bounding box with the partition at its 9,770 um2
-  goal, which makes the L 0.54 um wider (200.52 x 635.04 um, 127,338 um2). Run top-route-4
-  measured 126,995 um2 (the closing run replaces it).
+  goal, which makes the L 0.54 um wider (200.52 x 635.04 um, 127,338 um2). Runs top-route-4
+  and top-route-5 measured 126,995 um2.
 - The two SRAMs of an instance are stacked about the partition's mid-height, 2.16 um apart,
   ``u_ram_even`` south and ``u_ram_odd`` north. Abutted, the upper SRAM's lowest pin wire
   broke metal spacing against the lower SRAM. A pair takes 95.76 um of the partition's
   153.36 um height.
 - The channels are 5.40 um between partitions and 10.80 um beside the macros. Run
-  top-route-4 measured 10.80 um from partition to SRAM and 10.81 um from SRAM to notch,
-  against the 12 um limit (the closing run replaces it).
+  top-route-5 measured 5.42 um between partitions and 10.80 um from partition to SRAM, and
+  every channel within the 12 um limit (``make top-final-reports``).
 - A 10.8 x 153.36 um channel offers 1,656 um2 to its instance path of about 1,150
   flip-flops (about 330 um2 of flops, estimate).
 - The foot of the L, below the notch, is 199.98 x 158.76 um. East of ``u_part0``'s macros it
@@ -523,9 +522,16 @@ in Latency to beat 1):
   the partition's height (153 um) and about 40 um across from it. That is about 195 um, or
   130 ps, and leaves 170 ps of the 300 ps.
 
-The partition signed off with the 300 ps bound (run part-route-4; its worst reset path was
-not read). The top with the 500 ps bound has reached global routing only (run part-route-4).
-The flat figure on ``rst_n`` with both bounds comes from the closing ``make signoff`` run.
+The partition signed off with the 300 ps bound (runs part-route-4 and part-route-5; its
+worst reset path was not read).
+
+The split missed one term. The partition's view gives its ``rst_n`` pin a setup time of
+102.3 ps against its lane clock, so the top's wire has 397.7 ps of the 500 ps, not 500 ps.
+Run top-route-5 missed that bound at sign-off: the wire to ``u_part3/rst_n`` took 680 ps at
+SS (-282.2 ps). The flow's mode had left the bound untimed (run top-grt-2). With it timed,
+global routing reads -17.6 ps. Flat, with the 800 ps bound from the port, the same run reads
+-161.0 ps into ``u_part3``'s synchronisers (``make flat-timing``). The 150 ps of the top's
+share for buffers and slew above is therefore short by the view's setup time.
 
 Power plan
 ----------
@@ -547,9 +553,9 @@ Power plan
 - At the architecture's planning density of about 3 W/mm2, the L draws about 0.23 W, of
   which 96 mW are macros (estimate). A partition draws about 23 mW, of which 12 mW are its
   lane buffers. Those alone give 1.2 W/mm2 over the built partition of 9,689 um2.
-- Sign-off gives 35.1 mW for the partition (run part-route-4) and 228.1 mW for the top
-  (run top-route-4), which counts each partition at its own run's figure and each macro at
-  its estimate (the closing run replaces both).
+- Sign-off gives 35.1 mW for the partition (run part-route-5) and 228.5 mW for the top
+  (run top-route-5), which counts each partition at its own run's figure and each macro at
+  its estimate.
 
 Threshold voltage mix
 ---------------------

@@ -543,8 +543,15 @@ What ran where, and what was not run
 
 - Both acceptance runs, and the three failing runs, were on the RTL with behavioural models
   of both SRAMs.
-- None ran on the final netlist, since no final netlist of the top exists at this commit.
-  None ran on the synthesized netlist either.
+- None of these runs was on a netlist at commit 7e3ab5b.
+- Later, sign-off's ``gatesim`` check of run top-route-5 (``make signoff`` at commit
+  57ba4d4) ran both acceptance runs, ``test=workload`` and ``test=workload_slow``, on the
+  synthesized netlist and on the final routed netlist of the top. Each passed from three
+  random starts and from all ones. Cells were Liberty functions with no delay. The SRAMs
+  were the project's behavioural models. The partitions, which have no model entry in the
+  top's sign-off configuration, ran as their RTL (sign-off's rule for such a macro).
+  Those runs carry the bench's own overflow checks, not the probe, so they give no peak
+  fill.
 - The probe reads RTL names, so it cannot run on a netlist. A netlist run would carry only
   the bench's own register checks of overflow, not the peak fill.
 - Each run carries the full 180 ns of lane skew in one partition. A run with 180 ns in every

@@ -195,6 +195,39 @@ estimated from placement. Area is the standard-cell area without macros.
      - not routed
      - not synthesized
      - `Acceptance simulation: 16 lanes at +100 and -100 ppm with full skew <acceptance-1.rst>`_
+   * - part-route-5
+     - 57ba4d4
+     - dsk_part
+     - whole sign-off in ``make signoff`` from a clean checkout (the release run); SIGNOFF PASS
+     - +59.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,340.1
+     - `Partition of the release run <part-route-5.rst>`_
+   * - top-route-5
+     - 57ba4d4
+     - dsk_top
+     - whole sign-off in ``make signoff`` from a clean checkout (the release run); SIGNOFF FAIL (slack, electrical, record)
+     - -282.2 (rst_n)
+     - -403.8
+     - +3.9 func; -0.8 shift, an output
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 4,500.7
+     - `Top of the release run, with the split reset bound, 12 ps hold margin and the ECO stage <top-route-5.rst>`_
+   * - top-grt-2
+     - d398617
+     - dsk_top
+     - global routing on run top-route-5's placement, rst_n late arrival in the flow's mode
+     - -17.6 (flow's estimate, u_part3/rst_n)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - `The reset bound made visible to the top's flow, judged at global routing <top-grt-2.rst>`_
 
 Bench runs that changed the design:
 
