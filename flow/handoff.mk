@@ -26,7 +26,7 @@ gray-bus:
 			DSK_PART_SDC=flow/dsk_part/dsk_part.sdc \
 			DSK_TOP_NETLIST=$(REPORTS_TOP)/layout/final.v DSK_TOP_SPEF=$(REPORTS_TOP)/parasitics/$$corner.spef \
 			DSK_TOP_SDC=flow/dsk_top/dsk_top.sdc \
-			sta -no_splash -threads $(GRAY_THREADS) -exit scripts/gray_bus_report.tcl > $$log 2>&1; then \
+			sta -no_splash -threads $(GRAY_THREADS) -exit scripts/gray_bus_session.tcl > $$log 2>&1; then \
 			echo "gray bus $$corner: FAIL, $$log: $$(tail -n 1 $$log)"; \
 			exit 1; \
 		fi; \

@@ -133,3 +133,35 @@ What the run shows:
   in an earlier run and set the 15 ps setup margin.
 - ``record`` fails on figures that the split bound and the new routing moved. The csv keeps
   run top-route-4's figures until a whole run of the top passes.
+
+Project checks
+--------------
+
+``scripts/signoff_checks.sh`` at the end of the same ``make signoff`` (excerpt in
+``runs/signoff-checks-excerpt.txt``):
+
+.. code-block:: text
+
+   PASS scan_flush_part, scan_flush_top, four_state, ir_sum, part_reports, top_reports,
+        top_floorplan
+   FAIL flat_timing   read_sdc flow/dsk_top/dsk_top.sdc: 4 warnings, the first:
+        Warning 1551: ... 'u_part0/rst_n' is not a valid endpoint.
+   FAIL gray_bus      the same warning
+   FAIL hold_gap      dsk_top: the largest gap, 20.5 ps, exceeds the repair margin of 12 ps
+
+- Flat, the partition pins are hierarchical and no endpoints, so the top's 500 ps bound to
+  them gives warning 1551, which both scripts treat as a failure. Commit 84121c7 accepts
+  exactly those four warnings; the 800 ps bound from the port then times the whole path.
+- ``make flat-timing`` at commit 84121c7 on this run's sign-off folders
+  (``runs/dsk_top/flat-timing-excerpt.txt``): func SS fails (rst_n into ``u_part3``'s
+  synchronisers -161.0 ps on 10 endpoints, ``local_value[4]`` -31.3 ps, core clock skew
+  100.4 ps against 100 ps, insertion 596.2 ps); shift FF fails (hold -10.2 ps from
+  ``lane_data`` ports into the partitions' first flops, 193 endpoints); func FF and shift SS
+  pass.
+- The hold gap at the top is largest on ``u_overhead.bank[240]`` (flow +15.6 ps, sign-off
+  -4.9 ps before the ECO stage). The ECO stage swapped that path's launching register, and
+  sign-off passed hold in func at FF. The partition's largest gap is 10.3 ps, within its
+  12 ps margin.
+- IR drop: VDD 0.975% + 1.509% = 2.485%, VSS 0.964% + 1.345% = 2.310% (limits 1%, 2%, 3%).
+- Top: 28,685 logic cells routed, SLVT 7.9%; all levels 136,721, SLVT 1.7%; every channel
+  within 12 um; floorplan and scan check passes on the final top.

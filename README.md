@@ -49,7 +49,7 @@ The top, run top-route-5, unless named:
 - slew at SS: one pin, `_13205_/A`, 323.7 ps against 320 ps. Not traced.
 - `record`: the top's figures moved from run top-route-4 (exceptions 29 to 30, max delays, cell area, setup). `runs/signoff.csv` keeps run top-route-4's top rows until a whole run of the top passes.
 - flat timing (`make flat-timing`, commit 84121c7, on the release run's sign-off folders):
-  - func SS: `rst_n` into `u_part3`'s reset synchronisers -161.0 ps (11 endpoints, 800 ps bound); the `local_value[4]` path -31.3 ps; core clock skew across levels 100.4 ps against 100 ps; insertion 596.2 ps against 600 ps.
+  - func SS: `rst_n` into `u_part3`'s reset synchronisers -161.0 ps (10 endpoints, 800 ps bound); the `local_value[4]` path -31.3 ps; core clock skew across levels 100.4 ps against 100 ps; insertion 596.2 ps against 600 ps.
   - shift FF: hold -10.2 ps from `lane_data` ports into the partitions' first flops (193 endpoints), which the partition's view does not show.
   - func FF and shift SS pass.
 - In the release run itself, flat timing and the Gray-bus report stopped at the warnings that the top's bound to the partition pins gives flat (fixed in commit 84121c7).
