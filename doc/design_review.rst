@@ -92,8 +92,9 @@ and DR-8 come from runs part-route-5 and top-route-5, the partition and the top 
      - passed in simulation. Routed partition: every crossing into a synchroniser, the
        eight Gray buses among them, passes both bounds at SS, TT and FF
        (``scripts/crossing_report.tcl``, run part-route-5). The per-lane report of all 16
-       lanes from flat timing of the routed top (``make gray-bus``) is open: see
-       ``signoff/pending``, row ``gray_bus``.
+       lanes from flat timing of the routed top (``make gray-bus``, run top-route-5) passes
+       both bounds at SS on all 32 buses (worst spread 46.1 ps, worst delay 155.2 ps). Its
+       FF hold is open: see ``signoff/pending``, row ``gray_bus``.
    * - DR-8
      - Each level took the whole 3% of IR drop. The drops add, so a partition at 2.5%
        inside a top at 2.5% leaves its cells 5% down.

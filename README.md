@@ -53,7 +53,8 @@ The top, run top-route-5, unless named:
   - shift FF: hold -10.2 ps from `lane_data` ports into the partitions' first flops (193 endpoints), which the partition's view does not show.
   - func FF and shift SS pass.
 - In the release run itself, flat timing and the Gray-bus report stopped at the warnings that the top's bound to the partition pins gives flat (fixed in commit 84121c7).
-- Gray-bus report of the routed top: see `signoff/pending`, row `gray_bus`.
+- Gray-bus report of the routed top (`make gray-bus`, commit e44f046): at SS all 32 buses pass, worst spread 46.1 ps and worst delay 155.2 ps, on lane 14's write pointer (`runs/dsk_top/gray_bus_SS.tsv`). At FF the script stopped at a lane 12 bit with no constrained hold path, so the FF hold and the per-lane table are not made.
+- The Gray-bus report runs through a session file that sources it: run by `sta` as its main file it stopped in the partition's crossings section. The cause was not traced.
 - hold gap at the top: the largest gap between the flow's hold figure after global routing and sign-off's extraction is 20.5 ps, over the 12 ps margin. The ECO stage mends the endpoints where the gap leaves a miss and a register launches the path. The partition's gap, 10.3 ps, is within its margin.
 - the partition's view does not read its SPEF again after its constraints; its output arcs move up to 15.5 ps (`scan_out[1]`).
 - the ECO stage does not time the design again after its swaps; sign-off judges them.
@@ -90,6 +91,7 @@ Figures from run part-route-5 and run top-route-5 (make signoff at commit 57ba4d
 | Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 17 of 20; top 29 of 30, 15 of 20 | signoff `mutants` |
 | Coverage | 90% lines and branches | partition 99.0% and 98.7%, top 99.5% and 99.0% | signoff `coverage` |
 | Gray buses, partition | 200 ps spread, 800 ps to the first synchroniser | every crossing passes both bounds at SS, TT and FF | `make part-route-reports` (`crossings_routed.rpt`) |
+| Gray buses, flat, 16 lanes | 200 ps spread, 800 ps to the first synchroniser | 32 buses at SS: worst spread 46.1 ps, worst delay 155.2 ps; FF hold not measured | `make gray-bus`, commit e44f046 |
 | Static IR drop | partition 1%, top 2%, sum 3% | VDD 0.975%, 1.509%, sum 2.485%; VSS 0.964%, 1.345%, sum 2.310% | `make ir-sum` |
 | Power | none | partition 35.1 mW, top 228.5 mW (the SRAMs 211.1 mW of it) | signoff `power` |
 | DRC, LVS | clean | clean at both levels | signoff `drc`, `lvs` |
