@@ -12,7 +12,7 @@ The design has two levels:
 ![dsk_top routed, run top-route-5 (make signoff at commit 57ba4d4), drawn by make pictures with M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
 
 The routed partition of the same run is in `runs/dsk_part/final.png`.
-Both pictures come from `make pictures` (commit d398617) on the release run's databases.
+Both pictures were drawn with the commands of `make pictures` (commit d398617) on the release run's databases.
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the plan with floorplan and clocking (`plan.rst`), the design review table (`design_review.rst`) and integration notes (`integration.rst`).
 
@@ -60,8 +60,9 @@ The top, run top-route-5, unless named:
 - the ECO stage does not time the design again after its swaps; sign-off judges them.
 - the Gray-bus hold at FF uses `set_min_delay 0` in place of the false-path hold; the specification gives no hold limit for it.
 - acceptance runs one seed per ppm value and one partition at the full 180 ns of lane skew (`runs/acceptance-1.rst`).
-- CI measured 38 min 10 s on this machine with the partition flow running beside it, against a 20 min target.
+- CI measured 38 min 10 s and 34 min 25 s on this machine with other runs beside it, against a 20 min target.
 - `make handoff` builds from signed-off runs only, so it has not built the top's views.
+- The partition's constraints (`flow/dsk_part/dsk_part.sdc`) still carry run history in their comments; their content keys the partition's stages, so they change with the next partition run.
 
 `signoff/pending` lists each open sign-off item and each project-check miss with its figure.
 
@@ -138,7 +139,7 @@ The test command is `make ci`.
 - the top's floorplan and scan check on that global placement, and the same check seen to fail on a faulty copy (`top_floorplan_bad`);
 - the ECO wire comparison on small DEF files: the same file passes, and a moved wire, a lost net, an unrouted and a truncated file fail (`eco_wires_cases`).
 
-`make ci` took 38 min 10 s on this machine (15 cores) on a clean clone of commit 57ba4d4, with the partition flow running beside it. The target is 20 minutes.
+`make ci` took 38 min 10 s on this machine (15 cores) on a clean clone of commit 57ba4d4, with the partition flow running beside it, and 34 min 25 s (15 passed, 0 failed) on a clean clone of commit 4605554, with the release run's project checks and flat timing beside it. The target is 20 minutes; CI alone was not timed this session.
 
 Builds go to `build/`.
 A stage is redone when the content of its inputs changes.
