@@ -60,7 +60,7 @@ The top, run top-route-5, unless named:
 - the ECO stage does not time the design again after its swaps; sign-off judges them.
 - the Gray-bus hold at FF uses `set_min_delay 0` in place of the false-path hold; the specification gives no hold limit for it.
 - acceptance runs one seed per ppm value and one partition at the full 180 ns of lane skew (`runs/acceptance-1.rst`).
-- CI measured 38 min 10 s and 34 min 25 s on this machine with other runs beside it, against a 20 min target.
+- CI takes 37 min 28 s alone on this machine (commit 9bfce3f), against a 20 min target. The partition flow (8 min), the top's early check (11 min) and the mutant runs (13 min) take most of it.
 - `make handoff` builds from signed-off runs only, so it has not built the top's views.
 - The partition's constraints (`flow/dsk_part/dsk_part.sdc`) still carry run history in their comments; their content keys the partition's stages, so they change with the next partition run.
 
@@ -139,7 +139,7 @@ The test command is `make ci`.
 - the top's floorplan and scan check on that global placement, and the same check seen to fail on a faulty copy (`top_floorplan_bad`);
 - the ECO wire comparison on small DEF files: the same file passes, and a moved wire, a lost net, an unrouted and a truncated file fail (`eco_wires_cases`).
 
-`make ci` took 38 min 10 s on this machine (15 cores) on a clean clone of commit 57ba4d4, with the partition flow running beside it, and 34 min 25 s (15 passed, 0 failed) on a clean clone of commit 4605554, with the release run's project checks and flat timing beside it. The target is 20 minutes; CI alone was not timed this session.
+`make ci` took 38 min 10 s on this machine (15 cores) on a clean clone of commit 57ba4d4, with the partition flow running beside it, and 34 min 25 s (15 passed, 0 failed) on a clean clone of commit 4605554, with the release run's project checks and flat timing beside it. On a clean clone of commit 9bfce3f, with nothing else running, it took 37 min 28 s (15 passed, 0 failed). The target is 20 minutes.
 
 Builds go to `build/`.
 A stage is redone when the content of its inputs changes.
