@@ -27,7 +27,8 @@ TOP_COMMON := flow/dsk_top/dsk_top.sdc
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_PART_FILES) flow/dsk_top/scan_swap.tcl
 TOP_FLOORPLAN_INPUTS := $(TOP_STAMPS)/synth.sha256 $(TOP_COMMON) $(TOP_PART_FILES) \
 	$(addprefix flow/dsk_top/,outline.tcl macros.tcl pins.tcl pdn.tcl)
-TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan.sha256 $(TOP_COMMON) flow/dsk_top/scan_stitch.tcl
+TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan.sha256 $(TOP_COMMON) \
+	$(addprefix flow/dsk_top/,post_global_place.tcl scan_stitch.tcl partition_nets.tcl)
 TOP_REPORT_SCRIPTS := $(addprefix scripts/,report_util.tcl cell_report.tcl top_cells.tcl top_channels.tcl top_paths.tcl top_picture.tcl)
 TOP_PART_RESULTS := build/dsk_part/results/asap7/dsk_part/base
 TOP_REPORTS_INPUTS := $(TOP_STAMPS)/place.sha256 $(TOP_REPORT_SCRIPTS) flow/dsk_top/dsk_top.sdc $(TOP_PART_FILES) \

@@ -76,7 +76,7 @@ export PLACE_DENSITY = 0.60
 # diverges (GPL-0305) after 25 minutes. Global routing's layer adjustment carries the
 # channels instead (global_route.tcl).
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 30

@@ -1,14 +1,21 @@
 source $::env(TOP_FLOW_DIR)/clock_common.tcl
 
 # ECO ON THE ROUTED TOP
-# Runs before the fill cells, on the routed database. One edit, which needs no routing: hold
-# by a slower flavour of the launching register (SLVT to LVT, LVT to RVT), where its setup
-# leaves room. The flavours share footprint and pins, so every wire stays as it is.
+# Runs before the fill cells, on the routed database. Two edits, which need no routing, since
+# the flavours of a cell share footprint and pins and every wire stays as it is:
+# - slew by a faster flavour of the driver (RVT to LVT, LVT to SLVT), where hold leaves room;
+# - hold by a slower flavour of the launching register (SLVT to LVT, LVT to RVT), where its
+#   setup leaves room.
 namespace eval top {
-    # Hold slack that a register swap leaves at the fast corner, ps
-    variable swap_hold_margin 5.0
+    # Hold slack that a register swap leaves at the fast corner, ps. Sign-off's extraction
+    # reads output hold at the register port up to 6 ps lower than this stage's.
+    variable swap_hold_margin 10.0
     # Setup slack at the slow corner that the launching register's paths keep, ps
     variable swap_setup_reserve 50.0
+    # The slew above which a driver is swapped, ps: 30 ps under the Liberty's max_transition
+    # at SS (320 ps). A wire over an SRAM has no buffer on it, and its routed slew can
+    # exceed the flow's estimate after global routing.
+    variable slew_swap_above 290.0
 }
 
 # PARASITICS
@@ -124,8 +131,90 @@ proc top::swap_for_hold {} {
     return $swapped
 }
 
+# SLEW BY A FASTER DRIVER
+proc top::faster_master {name} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            return [string range $name 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+# Worst hold slack at the fast corner of the paths through a cell's outputs, ps
+proc top::cell_hold_slack {inst_name} {
+    set pins [get_pins -of_objects [get_cells $inst_name] -filter "direction==output"]
+    set worst 1e6
+    foreach path [find_timing_paths -path_delay min -corner fast -through $pins] {
+        set slack [get_property $path slack]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Input pins whose slew at the slow corner is above slew_swap_above, with the slew
+proc top::high_slew_pins {} {
+    variable slew_swap_above
+    set found {}
+    foreach pin [get_pins -hierarchical -filter "direction==input" *] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "eco: slew of [get_full_name $pin] reads '$slew'"
+        }
+        if {$slew > $slew_swap_above} {
+            lappend found [list [get_full_name $pin] $slew]
+        }
+    }
+    return $found
+}
+
+# Each pin above the slew threshold: the cell that drives its net takes its faster flavour,
+# if the cell's hold keeps the margin. Returns the names of the swapped cells.
+proc top::swap_for_slew {} {
+    variable swap_hold_margin
+    set block [ord::get_db_block]
+    set swapped {}
+    foreach entry [high_slew_pins] {
+        lassign $entry pin_name slew
+        set drivers [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"]
+        if {[llength $drivers] != 1} {
+            utl::warn FLW 980 "eco: slew at $pin_name: [llength $drivers] drivers."
+            continue
+        }
+        set driver_name [get_full_name [get_cells -of_objects [lindex $drivers 0]]]
+        if {$driver_name in $swapped} {
+            continue
+        }
+        set inst [$block findInst $driver_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $driver_name]]
+        }
+        set faster [expr {$inst eq "NULL" ? "" : [faster_master [[$inst getMaster] getName]]}]
+        set master [expr {$faster eq "" ? "NULL" : [[ord::get_db] findMaster $faster]}]
+        if {$master eq "NULL"} {
+            utl::warn FLW 980 "eco: slew at $pin_name, $slew ps: $driver_name has no faster flavour."
+            continue
+        }
+        set hold [cell_hold_slack $driver_name]
+        if {$hold < $swap_hold_margin} {
+            utl::warn FLW 980 "eco: slew at $pin_name, $slew ps: $driver_name has $hold ps of hold, under the margin."
+            continue
+        }
+        set old [[$inst getMaster] getName]
+        $inst swapMaster $master
+        lappend swapped $driver_name
+        utl::info FLW 981 [format "eco: slew at %s, %.1f ps: %s from %s to %s." $pin_name $slew $driver_name $old $faster]
+    }
+    utl::info FLW 982 "eco: [llength $swapped] drivers swapped to a faster flavour for slew."
+    return $swapped
+}
+
+# Slew first: a faster driver takes hold slack, which the hold swaps then see.
 proc top::routed_eco {} {
     read_routed_parasitics
+    swap_for_slew
     swap_for_hold
 }
 
