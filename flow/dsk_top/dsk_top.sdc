@@ -166,6 +166,20 @@ if {$mode eq "flow"} {
     set_output_delay {*}$scan -min 0 -add_delay $shift_only_outputs
 }
 
+# FLOW: STATUS PATHS
+# The partitions' sts_* outputs run up to 400 um along the channels to the register file's
+# local_value register in the foot. On such wires the flow's estimate after global routing
+# reads up to 59 ps more slack than sign-off's extraction, against 15 ps of repair margin.
+# In the flow, those registers take 60 ps more setup uncertainty, so that repair buffers
+# these wires for the gap. Sign-off's modes keep the clock's own uncertainty.
+if {$mode eq "flow"} {
+    set status_registers [get_pins u_reg_file.local_value*/CLK]
+    if {[llength $status_registers] != 32} {
+        error "dsk_top.sdc: [llength $status_registers] local_value clock pins, not 32"
+    }
+    set_clock_uncertainty -setup 90 $status_registers
+}
+
 # RESET
 # rst_n is asynchronous: it reaches the reset synchronisers and the partitions' own.
 if {$mode ne "shift"} {
