@@ -533,6 +533,18 @@ global routing reads -17.6 ps. Flat, with the 800 ps bound from the port, the sa
 -161.0 ps into ``u_part3``'s synchronisers (``make flat-timing``). The 150 ps of the top's
 share for buffers and slew above is therefore short by the view's setup time.
 
+The top's wire is therefore built as a trunk of its own, after global placement
+(``flow/dsk_top/partition_nets.tcl``):
+
+- No buffer sits over a partition. The flow's tree ran up x = 42 um over the partitions,
+  with a hop of 155 um across ``u_part0`` (125.4 ps at SS, run top-grt-2).
+- The trunk runs up the channel between the partitions and the SRAMs, at x = 70.74 um: 7
+  ``BUFx12f_ASAP7_75t_SL``, at most 80 um apart. The buffer in the channel below each of
+  ``u_part1`` to ``u_part3`` drives that partition's pin, 29 um to the west.
+- ``u_part0``'s pin stays on the port buffer's net, 63 um from the port.
+- At global routing the wire to ``u_part3/rst_n`` takes 367.2 ps, 30.5 ps inside the
+  397.7 ps (run top-grt-3).
+
 Power plan
 ----------
 

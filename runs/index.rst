@@ -228,6 +228,17 @@ estimated from placement. Area is the standard-cell area without macros.
      - not routed
      - not read
      - `The reset bound made visible to the top's flow, judged at global routing <top-grt-2.rst>`_
+   * - top-grt-3
+     - 5404240
+     - dsk_top
+     - global routing, from synthesis, with the reset trunk and the status output buffers
+     - +15.4 after repair (local_value[0]); +30.5 at u_part3/rst_n
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - `Reset trunk and status buffers, judged at global routing <top-grt-3.rst>`_
 
 Bench runs that changed the design:
 
