@@ -15,3 +15,26 @@ if {[info commands ::odb::top_stock_obstruction_destroy] eq ""} {
         ::odb::top_stock_obstruction_destroy $obstruction
     }
 }
+
+# NET NAMES
+# The reset trunk's and the status buffers' nets carry the names of the cells that drive them.
+# In SPEF, an internal node of such a net ("status_buffer_4:21") reads as a pin of that cell,
+# and the SPEF reader drops it. Each net named like a cell takes the suffix _net.
+proc top_rename_cell_named_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} {
+            continue
+        }
+        set new_name ${name}_net
+        if {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+            error "final_report: $new_name is taken, so net $name keeps a cell's name"
+        }
+        $net rename $new_name
+        incr renamed
+    }
+    utl::info FLW 985 "final_report: $renamed nets named like a cell renamed with _net."
+}
+top_rename_cell_named_nets
