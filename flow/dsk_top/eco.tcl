@@ -55,23 +55,31 @@ proc top::slower_master {name} {
     return ""
 }
 
-# Worst setup slack at the slow corner of the paths through a cell's outputs and into its
-# inputs, ps
+# Worst setup slack of the paths through any pin of a cell, ps. A pin's slack_max is the
+# worst of the paths through it, read from the last timing update: one path search per cell
+# took minutes when thousands of endpoints lie within the hold margin.
 proc top::cell_setup_slack {inst_name} {
+    return [worst_pin_slack $inst_name slack_max {}]
+}
+
+# Worst slack of one kind (slack_max or slack_min) over a cell's pins of one direction
+# (input, output, or {} for both), ps
+proc top::worst_pin_slack {inst_name property direction} {
     set cell [get_cells $inst_name]
-    set worst 1e6
-    foreach direction {output input} {
+    if {$direction eq ""} {
+        set pins [get_pins -of_objects $cell]
+    } else {
         set pins [get_pins -of_objects $cell -filter "direction==$direction"]
-        if {$direction eq "output"} {
-            set paths [find_timing_paths -path_delay max -corner slow -through $pins]
-        } else {
-            set paths [find_timing_paths -path_delay max -corner slow -to $pins]
+    }
+    set worst 1e6
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        # an unconstrained pin reads as empty or as a huge number
+        if {![string is double -strict $slack]} {
+            continue
         }
-        foreach path $paths {
-            set slack [get_property $path slack]
-            if {$slack < $worst} {
-                set worst $slack
-            }
+        if {$slack < $worst} {
+            set worst $slack
         }
     }
     return $worst
@@ -141,17 +149,9 @@ proc top::faster_master {name} {
     return ""
 }
 
-# Worst hold slack at the fast corner of the paths through a cell's outputs, ps
+# Worst hold slack of the paths through a cell's outputs, ps
 proc top::cell_hold_slack {inst_name} {
-    set pins [get_pins -of_objects [get_cells $inst_name] -filter "direction==output"]
-    set worst 1e6
-    foreach path [find_timing_paths -path_delay min -corner fast -through $pins] {
-        set slack [get_property $path slack]
-        if {$slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
+    return [worst_pin_slack $inst_name slack_min output]
 }
 
 # Input pins whose slew at the slow corner is above slew_swap_above, with the slew
