@@ -38,3 +38,30 @@ proc top_rename_cell_named_nets {} {
     utl::info FLW 985 "final_report: $renamed nets named like a cell renamed with _net."
 }
 top_rename_cell_named_nets
+
+# SUPPLY PINS OF THE CHANNEL BUFFERS
+# The reset trunk and the status buffers are dont_touch from placement on, so that no repair
+# moves them. global_connect leaves a dont_touch cell's supply pins unconnected, so the
+# final report's global_connect, which follows this hook, would miss them. Once routed, they
+# need the protection no more.
+proc top_release_channel_buffers {} {
+    set block [ord::get_db_block]
+    set released 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^(reset_trunk|status_buffer)_[0-9]+$} [$inst getName]] && [$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            incr released
+        }
+    }
+    foreach net [$block getNets] {
+        if {[regexp {^(reset_trunk|status_buffer)_[0-9]+_net$} [$net getName]] && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+        }
+    }
+    if {$released == 0} {
+        error "final_report: no dont_touch reset trunk or status buffer found"
+    }
+    utl::info FLW 986 "final_report: $released channel buffers released from dont_touch for global_connect."
+}
+top_release_channel_buffers
+
