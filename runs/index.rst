@@ -239,6 +239,28 @@ estimated from placement. Area is the standard-cell area without macros.
      - not routed
      - not read
      - `Reset trunk and status buffers, judged at global routing <top-grt-3.rst>`_
+   * - part-route-6
+     - 5404240
+     - dsk_part
+     - whole sign-off in ``make signoff`` from a clean checkout; SIGNOFF PASS; figures equal to part-route-5
+     - +59.3
+     - 0
+     - +7.9
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 3,340.1
+     - `Partition of the release run of commit 5404240 <part-route-6.rst>`_
+   * - top-route-6
+     - 5404240 to 6417924
+     - dsk_top
+     - whole sign-off from a clean checkout, the checkout moved four times in the run; SIGNOFF FAIL (clocks), slack open
+     - +3.5
+     - 0
+     - -7.4 func and shift, one scan link
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 4,475.4
+     - `Top of the release run of commit 5404240 <top-route-6.rst>`_
 
 Bench runs that changed the design:
 
