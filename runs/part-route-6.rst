@@ -29,6 +29,8 @@ Reading
 - Every figure equals run part-route-5's. The flow's hold repair found the 30 ps budget
   already met: the ``lane_data`` inputs carry hold buffers for the lane clock's 50 ps hold
   budget in func, which leave more than 30 ps in shift.
-- The partition's timing view does not change, so the budget does not move the flat miss.
-  That miss lies in the difference between the view's hold arc at ``lane_data`` and the flat
-  path, not in the partition's own repair (run top-route-6, flat timing).
+- The partition's timing view does not change, so the budget does not move the flat path
+  on its side.
+- Flat timing of run top-route-6 at FF in shift has no miss from ``lane_data`` into the
+  partitions: the top's own delay cells at the partition pins moved that path
+  (``make flat-timing`` in run top-route-6).

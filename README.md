@@ -9,58 +9,56 @@ The design has two levels:
 - `dsk_part`, the instance partition, hardened once and placed four times. It holds four lane front-ends, four two-clock 128x64 lane buffers and the core-side deskew.
 - `dsk_top`, the top, an L with the FEC decoder in its notch. It holds the four partitions, eight 64x256 instance buffers, framing, overhead capture and the register block.
 
-![dsk_top routed, run top-route-5 (make signoff at commit 57ba4d4), drawn by make pictures with M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
+![dsk_top routed, run top-route-6 (make signoff, commits 5404240 to 6417924), drawn by make pictures with M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
 
 The routed partition of the same run is in `runs/dsk_part/final.png`.
-Both pictures were drawn with the commands of `make pictures` (commit d398617) on the release run's databases.
+Both pictures were drawn with the commands of `make pictures` on this run's databases.
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface (`interface.rst`), the plan with floorplan and clocking (`plan.rst`), the design review table (`design_review.rst`) and integration notes (`integration.rst`).
 
 ## Status
 
 The design is not signed off, and release 1.0 is not made.
-The figures below come from one `make signoff` on a clean checkout of commit 57ba4d4 with an empty build folder (the release run), 8 threads, 4 h 09 min, on 2026-12-22 and 23.
-Its records are `runs/part-route-5.rst` and `runs/top-route-5.rst`; excerpts are in `runs/signoff-checks-excerpt.txt` and `runs/dsk_top/flat-timing-excerpt.txt`.
+The figures below come from one run of the sign-off on 2026-12-23 (runs part-route-6 and top-route-6):
 
-- `dsk_part`: **SIGNOFF PASS**, 29 checks passed, 5 not applicable (run part-route-5).
-- `dsk_top`: **SIGNOFF FAIL**, 27 checks passed; `slack`, `electrical` and `record` failed (run top-route-5).
-- The project's own checks in the same run: 7 passed; `flat_timing`, `gray_bus` and `hold_gap` failed.
+- `make signoff` on a clean checkout of commit 5404240 with an empty build folder, 8 threads, from 04:17;
+- four later commits reached the checkout during the run, each before the stage that reads it (0332700, 28ac194, bacee5f, 21f2dc7 and 6417924); `runs/top-route-6.rst` gives each step;
+- the top's sign-off ran by the command itself (`signoff run signoff/dsk_top.toml -j 14 --record`), then `scripts/signoff_checks.sh`, as `make signoff` runs them.
 
-Commits after 57ba4d4 change the flow in one place: the top's flow mode gives `rst_n` a late arrival, so that repair sees its bound to the partition pins (commit d398617).
-That change was judged at global routing only (run top-grt-2), and no whole run of it exists.
-The other later commits add checks and reports (`make eco-wires`, `make top-units`, `make pictures`), let flat timing read the top's partition-pin bound, and bring the documents to the release run.
+Every file that a stage read equals its content at commit 6417924.
+Its records are `runs/part-route-6.rst` and `runs/top-route-6.rst`; excerpts are in `runs/signoff-checks-excerpt.txt`, `runs/dsk_top/flat-timing-excerpt.txt` and `runs/dsk_top/gray_bus.rpt` (written by `make gray-bus`; its header reads "tree not clean" because the sign-off's `--record` had rewritten `runs/signoff.csv` in the checkout).
+No whole `make signoff` of one unchanged commit exists for these figures.
 
-### What the release run closed
+- `dsk_part`: **SIGNOFF PASS**, 29 checks passed, 5 not applicable (run part-route-6; every figure equals run part-route-5's).
+- `dsk_top`: **SIGNOFF FAIL**, 27 checks passed; `clocks` failed; `slack` open on one hold endpoint (run top-route-6). `record` wrote this run's figures to `runs/signoff.csv`.
+- The project's own checks of the same run (`scripts/signoff_checks.sh`): 8 passed (scan flush of both levels, four-state, Gray-bus report, IR sum, partition reports, top reports, top floorplan); `flat_timing`, `eco_wires` and `hold_gap` failed.
 
-- The top's hold miss at FF of run top-route-4 (-2.1 ps on a scan link): hold at FF is +3.9 ps in func. The 12 ps repair margin and the ECO stage's register swap (53 registers) did it.
-- The ECO stage runs in `make signoff` on the routed database. Its output passes sign-off's `routing`, `lvs` and `drc`. `make eco-wires` finds all 32,625 nets with the same wires before and after the stage (`runs/dsk_top/eco-wires.txt`).
-- Outline goals: partition 9,689.3 um2 (goal 9,770 um2), top 126,995.3 um2 (goal 127,400 um2).
-- Static IR drop within every limit at both levels and in their sum.
-- Every top channel within 12 um; SLVT at most 7.9% of the logic cells of any routed level; scan flush of both routed levels; four-state check; the top's floorplan and scan check on the final top.
+### What the run closed
+
+- Setup at SS, TT and FF in both modes at the top: worst +3.5 ps at SS (run top-route-5: -282.2 ps).
+  - `rst_n` into `u_part3/rst_n`: +33.4 ps against the 500 ps bound. A trunk of 7 buffers up the channel east of the partitions carries the reset (`flow/dsk_top/partition_nets.tcl`, the plan's Reset).
+  - `u_part3/sts_offset` into `u_reg_file.local_value`: +12.4 ps. Each partition status output gets a buffer beside its pin, and the flow's mode gives `local_value` 60 ps more setup uncertainty for the gap between the flow's estimate and sign-off's extraction on these 400 um wires.
+- Slew: within 320 ps at every pin. The ECO stage swaps drivers above 290 ps to a faster flavour (8 drivers).
+- Output hold at the register port in shift: met. The ECO stage's hold margin is 10 ps (269 registers swapped).
+- Outline goals, IR drop, DRC, LVS, routing, power grid and every other sign-off check of both levels pass.
 
 ### Open
 
-The top, run top-route-5, unless named:
+The top, run top-route-6, unless named:
 
-- setup at SS in func: `rst_n` into `u_part3/rst_n` -282.2 ps and into `u_part2/rst_n` -80.4 ps, against the 500 ps bound to the partition pins. The flow's mode left that bound untimed. With the fix of commit d398617, global routing reads -17.6 ps at `u_part3/rst_n` (run top-grt-2). The remaining miss lies in the wire from the port to the farthest partition.
-- setup at TT in func: the same path, -63.5 ps.
-- setup at SS in func: `u_part3/sts_offset[4]` into `u_reg_file.local_value[4]`, -41.3 ps (600 um of wire from the north partition to the foot).
-- output hold at FF in shift: `reg_rdata[18]`, -0.8 ps (3 endpoints).
-- slew at SS: one pin, `_13205_/A`, 323.7 ps against 320 ps. Not traced.
-- `record`: the top's figures moved from run top-route-4 (exceptions 29 to 30, max delays, cell area, setup). `runs/signoff.csv` keeps run top-route-4's top rows until a whole run of the top passes.
-- flat timing (`make flat-timing`, commit 84121c7, on the release run's sign-off folders):
-  - func SS: `rst_n` into `u_part3`'s reset synchronisers -161.0 ps (10 endpoints, 800 ps bound); the `local_value[4]` path -31.3 ps; core clock skew across levels 100.4 ps against 100 ps; insertion 596.2 ps against 600 ps.
-  - shift FF: hold -10.2 ps from `lane_data` ports into the partitions' first flops (193 endpoints), which the partition's view does not show.
-  - func FF and shift SS pass.
-- In the release run itself, flat timing and the Gray-bus report stopped at the warnings that the top's bound to the partition pins gives flat (fixed in commit 84121c7).
-- Gray-bus report of the routed top (`make gray-bus`, commit e44f046): at SS all 32 buses pass, worst spread 46.1 ps and worst delay 155.2 ps, on lane 14's write pointer (`runs/dsk_top/gray_bus_SS.tsv`). At FF the script stopped at a lane 12 bit with no constrained hold path, so the FF hold and the per-lane table are not made.
-- The Gray-bus report runs through a session file that sources it: run by `sta` as its main file it stopped in the partition's crossings section. The cause was not traced.
-- hold gap at the top: the largest gap between the flow's hold figure after global routing and sign-off's extraction is 20.5 ps, over the 12 ps margin. The ECO stage mends the endpoints where the gap leaves a miss and a register launches the path. The partition's gap, 10.3 ps, is within its margin.
+- core clock port skew: 21 of 524 port registers more than 50 ps from the mean, worst `u_buffer3/fec_data[42]` 89.4 ps after it at SS (82.6 ps TT, 78.9 ps FF). Cause: `clkbuf_split_north_clkbuf_leaf_217_core_clock`, a copy of a leaf buffer that the clock-tree stage adds for registers far from their leaf, stands far from its registers (108.6 ps on its own at SS).
+- hold at FF in func and shift: one scan link, `u_buffer2/fec_data[87]` into `u_buffer2/fec_data[105]` SI, -7.4 ps. Its capture clock comes from the sister copy of the same leaf. A faster flavour of that copy gives only 3.9 ps in the flow's extraction; the cure is the copy's placement, or a hold buffer by a routed ECO.
+- setup at SS keeps 3.5 ps, on a reset-synchroniser fan-out path (`u_core_reset_sync.stage2` into `u_frame2.frame_lost`).
+- flat timing (`make flat-timing` in the same run): func SS core clock skew across levels 125.9 ps against 100 ps and insertion 658.9 ps against 600 ps (run top-route-5: 100.4 and 596.2 ps); func FF hold -11.1 ps from `u_part2`'s `dsk_data` into `u_buffer2/in_data` on 26 endpoints, which sign-off with the partition's view passes, and skew 109.3 ps; shift FF the same scan link as sign-off, -7.4 ps. Setup passes flat (worst +3.5 ps). Shift SS passes. The `lane_data` hold miss of run top-route-5 is gone.
+- hold gap at the top (`make hold-gap`): 14.4 ps against the 12 ps repair margin (run top-route-5: 20.5 ps). The partition's gap, 10.3 ps, is within its margin.
+- `make eco-wires` fails: the final report renames 239 nets after the ECO stage, and the check, which compares by net name, finds 239 nets lost and 239 new. No net changed its wires or connections.
+- The partition's `lane_data` hold budget in shift (commit 5404240) changed no cell of the partition (run part-route-6).
 - the partition's view does not read its SPEF again after its constraints; its output arcs move up to 15.5 ps (`scan_out[1]`).
 - the ECO stage does not time the design again after its swaps; sign-off judges them.
+- the ECO stage's SPEF of run top-route-6 had 1,001 dropped nodes (STA-1652) on the 239 nets named like their driver; the final report renames them, and sign-off's extraction reads every net.
 - the Gray-bus hold at FF uses `set_min_delay 0` in place of the false-path hold; the specification gives no hold limit for it.
 - acceptance runs one seed per ppm value and one partition at the full 180 ns of lane skew (`runs/acceptance-1.rst`).
-- CI takes 37 min 28 s alone on this machine (commit 9bfce3f), against a 20 min target. The partition flow (8 min), the top's early check (11 min) and the mutant runs (13 min) take most of it.
+- CI took 43 min 46 s on a clean clone of commit 0332700 with the release run beside it (15 passed, 0 failed), and 37 min 28 s alone on commit 9bfce3f, against a 20 min target. The partition flow (9 min), the top's early check (14 min) and the mutant runs (15 min) take most of it.
 - `make handoff` builds from signed-off runs only, so it has not built the top's views.
 - The partition's constraints (`flow/dsk_part/dsk_part.sdc`) still carry run history in their comments; their content keys the partition's stages, so they change with the next partition run.
 
@@ -70,21 +68,21 @@ The RTL is frozen from commit fa65f03 on; its last change is in commit edc96ef.
 
 ### Targets against the release run
 
-Figures from run part-route-5 and run top-route-5 (make signoff at commit 57ba4d4) unless the source says otherwise.
+Figures from run part-route-6 and run top-route-6 (the sign-off run of commits 5404240 to 6417924) unless the source says otherwise.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition cells | estimate 25,000 (ceiling 50,000) | 26,398 synthesized, N_CMP 32 | signoff `synth_cells` |
-| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized; 28,685 logic cells routed, with clock, hold and repair buffers | signoff `synth_cells`; `make top-final-reports` |
-| All levels | about 114,000 cells | 136,721 logic cells placed and routed | `make top-final-reports` |
-| SLVT share | at most 28% | partition 0.0%, top 7.9%, all levels 1.7% | `make top-final-reports` |
+| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized; 28,217 logic cells routed, with clock, hold and repair buffers | signoff `synth_cells`; `make top-final-reports` |
+| All levels | about 114,000 cells | 136,253 logic cells placed and routed | `make top-final-reports` |
+| SLVT share | at most 28% | partition 0.0%, top 8.1%, all levels 1.7% | `make top-final-reports` |
 | Partition utilization | 48% | 48.9% routed (die 63.18 x 153.36 um) | `make part-route-reports` |
-| Outline goals | partition 9,770 um2, top 127,400 um2 | 9,689.3 um2 and 126,995.3 um2 | signoff `goals` |
+| Outline goals | partition 9,770 um2, top 127,400 um2 | 9,689.3 um2 and 126,995 um2 | signoff `goals` |
 | Top channels | at most 12 um | 5.42 um between partitions, 10.80 um partition to SRAM; every channel within 12 um | `make top-final-reports` |
 | Partition setup and hold | not negative, both modes, SS/TT/FF | setup +59.3 ps, hold +7.9 ps | signoff `slack` |
-| Top setup and hold | not negative, both modes, SS/TT/FF | setup -282.2 ps (rst_n); hold +3.9 ps func FF, -0.8 ps shift FF at an output | signoff `slack` |
-| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | SS: skew 100.4 ps, insertion 596.2 ps; FF: skew 91.9 ps, insertion 420.6 ps | `make flat-timing` (commit 84121c7) |
-| Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 35.0 to 36.9 ps and 147.2 to 151.9 ps at SS inside the partition; flat with the top, 36.9 ps and 143.4 ps | `make part-route-reports`; `make flat-timing` |
+| Top setup and hold | not negative, both modes, SS/TT/FF | setup +3.5 ps; hold -7.4 ps at FF on one scan link, func and shift (open) | signoff `slack` |
+| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | SS: skew 125.9 ps, insertion 658.9 ps; FF: skew 109.3 ps, insertion 467.7 ps (open) | `make flat-timing` |
+| Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 35.0 to 36.9 ps and 147.2 to 151.9 ps at SS inside the partition (run part-route-5, the same layout); flat with the top, 36.9 ps and 143.3 ps | `make part-route-reports`; `make flat-timing` |
 | Throughput, partition | at least 111.7 Gb/s | 111.87 Gb/s | signoff `bench` |
 | Throughput, top | at least 447.0 Gb/s | 447.58 Gb/s | signoff `bench` |
 | Latency to beat 1 | at most 14 core cycles | 10 cycles | `scripts/latency.sh`, commit 7f494f5 |
@@ -92,14 +90,15 @@ Figures from run part-route-5 and run top-route-5 (make signoff at commit 57ba4d
 | Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 17 of 20; top 29 of 30, 15 of 20 | signoff `mutants` |
 | Coverage | 90% lines and branches | partition 99.0% and 98.7%, top 99.5% and 99.0% | signoff `coverage` |
 | Gray buses, partition | 200 ps spread, 800 ps to the first synchroniser | every crossing passes both bounds at SS, TT and FF | `make part-route-reports` (`crossings_routed.rpt`) |
-| Gray buses, flat, 16 lanes | 200 ps spread, 800 ps to the first synchroniser | 32 buses at SS: worst spread 46.1 ps, worst delay 155.2 ps; FF hold not measured | `make gray-bus`, commit e44f046 |
-| Static IR drop | partition 1%, top 2%, sum 3% | VDD 0.975%, 1.509%, sum 2.485%; VSS 0.964%, 1.345%, sum 2.310% | `make ir-sum` |
-| Power | none | partition 35.1 mW, top 228.5 mW (the SRAMs 211.1 mW of it) | signoff `power` |
+| Gray buses, flat, 16 lanes | 200 ps spread, 800 ps to the first synchroniser | 32 buses: SS worst spread 46.1 ps, delay 155.2 ps; FF worst spread 21.7 ps, delay 77.2 ps, earliest bit 46.3 ps (`runs/dsk_top/gray_bus.rpt`) | `make gray-bus` |
+| Static IR drop | partition 1%, top 2%, sum 3% | VDD 0.975%, 1.625%, sum 2.600%; VSS 0.964%, 1.559%, sum 2.523% | `make ir-sum` |
+| Power | none | partition 35.1 mW, top 228.6 mW | signoff `power` |
 | DRC, LVS | clean | clean at both levels | signoff `drc`, `lvs` |
 | Gate-level simulation | every bench run | both levels, synthesized and final netlists, 4 starts a run | signoff `gatesim` |
 | Scan chains | every chain shifts | partition 8 chains; top 8 chains through all four partitions; 0 mismatches | `make scan-flush-part`, `make scan-flush-top` |
 | Top detailed routing | 0 violations | 0 in the eighth pass | `make top-final` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL | signoff |
+| Core clock port skew, top | 50 ps at the port registers | 89.4 ps at SS, 21 of 524 registers over | signoff `clocks` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL (`clocks`), `slack` open | signoff |
 
 ## Build and test
 
