@@ -263,10 +263,12 @@ Reset
   timing read -102.6 ps at SS on ``rst_n`` into ``u_part3``'s synchronisers (run
   top-route-4). The partition signed off with its 300 ps (runs part-route-4 and
   part-route-5).
-- The top missed its 500 ps at sign-off: -282.2 ps at SS into ``u_part3/rst_n`` (run
-  top-route-5). The partition's view asks for 102.3 ps of setup at the pin, so the top's
-  wire has 397.7 ps. Flat, ``rst_n`` reads -161.0 ps into ``u_part3``'s synchronisers
-  against the whole 800 ps. The split is open (the plan, Reset).
+- The partition's view asks for 102.3 ps of setup at the pin, so the top's wire has
+  397.7 ps of its 500 ps. The top carries the reset to the partitions on a trunk of 7
+  buffers up the channel east of the partitions (the plan, Reset).
+- Run top-route-6 meets both bounds: +33.4 ps at SS into ``u_part3/rst_n`` at sign-off, and
+  flat timing finds no reset path under the whole 800 ps (run top-route-5: -282.2 ps and
+  -161.0 ps).
 - In ``shift`` the tester holds ``rst_n`` for 40% of the scan period against ``scan_clk``,
   and sign-off checks recovery and removal.
 - A lane clock may be stopped while ``rst_n`` is low, for example while its CDR has not

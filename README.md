@@ -138,7 +138,7 @@ The test command is `make ci`.
 - the top's floorplan and scan check on that global placement, and the same check seen to fail on a faulty copy (`top_floorplan_bad`);
 - the ECO wire comparison on small DEF files: the same file passes, and a moved wire, a lost net, an unrouted and a truncated file fail (`eco_wires_cases`).
 
-`make ci` took 38 min 10 s on this machine (15 cores) on a clean clone of commit 57ba4d4, with the partition flow running beside it, and 34 min 25 s (15 passed, 0 failed) on a clean clone of commit 4605554, with the release run's project checks and flat timing beside it. On a clean clone of commit 9bfce3f, with nothing else running, it took 37 min 28 s (15 passed, 0 failed). The target is 20 minutes.
+`make ci` took 43 min 46 s on this machine (15 cores) on a clean clone of commit 0332700, with the release run's top beside it (15 passed, 0 failed). On a clean clone of commit 9bfce3f, with nothing else running, it took 37 min 28 s (15 passed, 0 failed). The target is 20 minutes.
 
 Builds go to `build/`.
 A stage is redone when the content of its inputs changes.
