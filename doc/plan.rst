@@ -544,6 +544,8 @@ The top's wire is therefore built as a trunk of its own, after global placement
 - ``u_part0``'s pin stays on the port buffer's net, 63 um from the port.
 - At global routing the wire to ``u_part3/rst_n`` takes 367.2 ps, 30.5 ps inside the
   397.7 ps (run top-grt-3).
+- At sign-off the bound to ``u_part3/rst_n`` holds with +33.4 ps at SS, and flat timing
+  finds no reset path under the whole 800 ps (run top-route-6).
 
 Power plan
 ----------
