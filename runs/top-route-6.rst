@@ -63,6 +63,11 @@ Flow
      hold, 41 candidates without a swap; 2 min 42 s
    final report: 239 nets renamed; 239 buffers released from dont_touch
 
+The ECO stage read its SPEF before the rename: the reader dropped internal nodes of the nets
+named like their driver (STA-1652, over its 1,000-message limit), so its swaps saw those
+nets without their full parasitics. Sign-off's extraction ran after the rename, and its
+``parasitics`` check passes.
+
 The flow's estimate after global routing, at SS (``5_1_grt.odb``):
 
 .. code-block:: text

@@ -55,7 +55,7 @@ The top, run top-route-6, unless named:
 - The partition's `lane_data` hold budget in shift (commit 5404240) changed no cell of the partition (run part-route-6).
 - the partition's view does not read its SPEF again after its constraints; its output arcs move up to 15.5 ps (`scan_out[1]`).
 - the ECO stage does not time the design again after its swaps; sign-off judges them.
-- the ECO stage's SPEF of run top-route-6 had 1,001 dropped nodes (STA-1652) on the 239 nets named like their driver; the final report renames them, and sign-off's extraction reads every net.
+- the ECO stage's SPEF of run top-route-6 dropped nodes (STA-1652, over the 1,000-message limit) on the 239 nets named like their driver; the final report renames them, and sign-off's parasitics check passes.
 - the Gray-bus hold at FF uses `set_min_delay 0` in place of the false-path hold; the specification gives no hold limit for it.
 - acceptance runs one seed per ppm value and one partition at the full 180 ns of lane skew (`runs/acceptance-1.rst`).
 - CI took 43 min 46 s on a clean clone of commit 0332700 with the release run beside it (15 passed, 0 failed), and 37 min 28 s alone on commit 9bfce3f, against a 20 min target. The partition flow (9 min), the top's early check (14 min) and the mutant runs (15 min) take most of it.
