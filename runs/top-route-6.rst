@@ -2,7 +2,7 @@ Top of the release run of commit 5404240: reset trunk, status buffers, slew swap
 ================================================================================
 
 ``make signoff`` on a clean checkout of commit 5404240 with an empty build folder, 8 threads,
-started 2026-12-23 04:17 (the partition's part is run part-route-6). Four commits reached
+started 2026-12-23 04:17 (the partition's part is run part-route-6). Five commits reached
 the checkout while the run went on, each before the stage that reads it. The top's sign-off
 and the project's checks then ran as ``make signoff`` runs them, from a script.
 

@@ -22,7 +22,7 @@ The design is not signed off, and release 1.0 is not made.
 The figures below come from one run of the sign-off on 2026-12-23 (runs part-route-6 and top-route-6):
 
 - `make signoff` on a clean checkout of commit 5404240 with an empty build folder, 8 threads, from 04:17;
-- four later commits reached the checkout during the run, each before the stage that reads it (0332700, 28ac194, bacee5f, 21f2dc7 and 6417924); `runs/top-route-6.rst` gives each step;
+- five later commits reached the checkout during the run, each before the stage that reads it (0332700, 28ac194, bacee5f, 21f2dc7 and 6417924); `runs/top-route-6.rst` gives each step;
 - the top's sign-off ran by the command itself (`signoff run signoff/dsk_top.toml -j 14 --record`), then `scripts/signoff_checks.sh`, as `make signoff` runs them.
 
 Every file that a stage read equals its content at commit 6417924.
