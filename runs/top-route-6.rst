@@ -146,9 +146,12 @@ Reading
   every corner. The ECO stage's slew swap closed the slew miss, and its 10 ps hold margin the
   output hold miss.
 - Both new misses hang on one clock leaf. The clock-tree stage copies a leaf buffer for
-  registers far from it (``post_cts.tcl``, long leaves). The two copies of
-  ``clkbuf_leaf_217_core_clock`` stand far from their registers: the south copy takes 90 ps
-  at FF after global routing, the north copy 108.6 ps at SS in the final extraction. The port registers on the north copy arrive 89.4 ps after the mean, and
+  registers far from it (``post_cts.tcl``, long leaves) and feeds the copy from the leaf's
+  parent net. The copies of ``clkbuf_leaf_217_core_clock`` stand at their registers
+  (north copy at x = 116.1 um, y = 506.2 um; south copy at x = 112.1 um, y = 378.5 um),
+  but their parent ``clkbuf_5_18_0_core_clock`` stands at x = 74.2 um, y = 401.2 um, west
+  of the SRAM column. The north copy's input hangs on 147 um of unbuffered clock wire: its
+  stage takes 108.6 ps at SS. The port registers on it arrive 89.4 ps after the mean, and
   the scan link into ``fec_data[105]`` on the south copy misses hold.
 - A faster flavour of the south copy (``BUFx16f_ASAP7_75t_SL``) takes the hold miss from
   -5.4 to -1.5 ps in the flow's own extraction: not enough alone. The cure is at the copy's

@@ -46,8 +46,8 @@ No whole `make signoff` of one unchanged commit exists for these figures.
 
 The top, run top-route-6, unless named:
 
-- core clock port skew: 21 of 524 port registers more than 50 ps from the mean, worst `u_buffer3/fec_data[42]` 89.4 ps after it at SS (82.6 ps TT, 78.9 ps FF). Cause: `clkbuf_split_north_clkbuf_leaf_217_core_clock`, a copy of a leaf buffer that the clock-tree stage adds for registers far from their leaf, stands far from its registers (108.6 ps on its own at SS).
-- hold at FF in func and shift: one scan link, `u_buffer2/fec_data[87]` into `u_buffer2/fec_data[105]` SI, -7.4 ps. Its capture clock comes from the sister copy of the same leaf. A faster flavour of that copy gives only 3.9 ps in the flow's extraction; the cure is the copy's placement, or a hold buffer by a routed ECO.
+- core clock port skew: 21 of 524 port registers more than 50 ps from the mean, worst `u_buffer3/fec_data[42]` 89.4 ps after it at SS (82.6 ps TT, 78.9 ps FF). Cause: `clkbuf_split_north_clkbuf_leaf_217_core_clock`, a copy of a leaf buffer that the clock-tree stage adds for registers far from their leaf, stands at its registers (x = 116 um, y = 506 um), but its parent `clkbuf_5_18_0_core_clock` stands at x = 74 um, y = 401 um: 147 um of unbuffered clock wire across the SRAM column, 108.6 ps to the copy's output at SS.
+- hold at FF in func and shift: one scan link, `u_buffer2/fec_data[87]` into `u_buffer2/fec_data[105]` SI, -7.4 ps. Its capture clock comes from the sister copy of the same leaf. A faster flavour of that copy gives only 3.9 ps in the flow's extraction; the cure is the copy's feed from its parent, or a hold buffer by a routed ECO.
 - setup at SS keeps 3.5 ps, on a reset-synchroniser fan-out path (`u_core_reset_sync.stage2` into `u_frame2.frame_lost`).
 - flat timing (`make flat-timing` in the same run): func SS core clock skew across levels 125.9 ps against 100 ps and insertion 658.9 ps against 600 ps (run top-route-5: 100.4 and 596.2 ps); func FF hold -11.1 ps from `u_part2`'s `dsk_data` into `u_buffer2/in_data` on 26 endpoints, which sign-off with the partition's view passes, and skew 109.3 ps; shift FF the same scan link as sign-off, -7.4 ps. Setup passes flat (worst +3.5 ps). Shift SS passes. The `lane_data` hold miss of run top-route-5 is gone.
 - hold gap at the top (`make hold-gap`): 14.4 ps against the 12 ps repair margin (run top-route-5: 20.5 ps). The partition's gap, 10.3 ps, is within its margin.
