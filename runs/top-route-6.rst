@@ -155,6 +155,6 @@ Reading
   the scan link into ``fec_data[105]`` on the south copy misses hold.
 - A faster flavour of the south copy (``BUFx16f_ASAP7_75t_SL``) takes the hold miss from
   -5.4 to -1.5 ps in the flow's own extraction: not enough alone. The cure is at the copy's
-  placement, or a hold buffer by a routed ECO.
+  feed from its parent, or a hold buffer by a routed ECO.
 - Setup at SS keeps only 3.5 ps, on a reset-synchroniser fan-out path.
 - ``runs/signoff.csv`` now holds this run's figures.
