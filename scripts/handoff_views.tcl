@@ -56,14 +56,6 @@ foreach path [report::required_env DSK_BLOCK_LIBS] {
 }
 read_db [report::required_file DSK_ODB]
 
-# PARASITICS
-# Sign-off's extraction of this corner, which it names CORNER.spef.
-set spef [report::required_file DSK_SPEF]
-if {[file rootname [file tail $spef]] ne $view} {
-    error "DSK_SPEF: $spef is not the $view extraction"
-}
-read_extraction $spef
-
 # CONSTRAINTS
 # The top's SDC with no mode, as the flow reads it: every clock runs and test_mode and
 # scan_en stay free, so that one view serves both modes.
@@ -85,6 +77,16 @@ foreach path [report::required_env DSK_SDC] {
 }
 rename ::set_driving_cell ""
 rename ::handoff_set_driving_cell ::set_driving_cell
+
+# PARASITICS
+# Sign-off's extraction of this corner, which it names CORNER.spef. It is read after the
+# constraints: read before them, the partition's FF view came out 6 to 7 ps slower than
+# flat timing of the same layout.
+set spef [report::required_file DSK_SPEF]
+if {[file rootname [file tail $spef]] ne $view} {
+    error "DSK_SPEF: $spef is not the $view extraction"
+}
+read_extraction $spef
 set_propagated_clock [all_clocks]
 
 # write_timing_model counts a source latency into every arc.

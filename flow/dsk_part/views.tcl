@@ -18,27 +18,27 @@ if {$view ni {SS TT FF}} {
 report::read_platform_libs $view
 read_db [report::required_file DSK_ODB]
 
-# PARASITICS
-# Without DSK_SPEF the database is taken as placed, with no clock tree yet: wires are
-# estimated from placement and clocks stay ideal.
-set routed [expr {[info exists ::env(DSK_SPEF)] && $::env(DSK_SPEF) ne ""}]
-if {$routed} {
-    read_spef [report::required_file DSK_SPEF]
-} else {
-    puts "views: no DSK_SPEF; wires estimated from placement, clocks ideal"
-}
-
 # CONSTRAINTS
 # The flow's constraints, with every clock and test_mode and scan_en free, so that one view
 # serves both modes of the top. The driving cell stays out.
+set routed [expr {[info exists ::env(DSK_SPEF)] && $::env(DSK_SPEF) ne ""}]
 set ::env(DSK_TIMING_VIEW) 1
 if {$routed} {
     set ::clock_tree_built 1
 }
 source [report::required_file DSK_SDC]
+
+# PARASITICS
+# The SPEF is read after the constraints. Read before them, the FF view's clock-to-output
+# arcs came out 6 to 7 ps longer than after them, and longer than flat timing of the same
+# layout, which hid hold misses at the top.
+# Without DSK_SPEF the database is taken as placed, with no clock tree yet: wires are
+# estimated from placement and clocks stay ideal.
 if {$routed} {
+    read_spef [report::required_file DSK_SPEF]
     set_propagated_clock [all_clocks]
 } else {
+    puts "views: no DSK_SPEF; wires estimated from placement, clocks ideal"
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     estimate_parasitics -placement
 }

@@ -99,10 +99,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -repair_clock_nets -dont_use_dummy_load -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L" -root_buf BUFx16f_ASAP7_75t_L
 export TOP_CONSTRAINTS = $(SDC_FILE)
 # Hold margin of the repairs from here on; the placement section's 20 ps stops at
-# placement, which repairs no hold. At 20 ps, 6,000 scan links with 8 to 20 ps of slack
-# each ask for a buffer. At 8 ps, a scan link repaired at global routing reads -2.1 ps at
-# FF in sign-off's extraction: a gap of at least 10.1 ps.
-export HOLD_SLACK_MARGIN = 12
+# placement, which repairs no hold. The flow's hold slack after global routing exceeds
+# sign-off's at FF by up to 14.4 ps (make hold-gap), so the margin is 15 ps. At 20 ps,
+# 6,000 scan links with 8 to 20 ps of slack each ask for a buffer.
+export HOLD_SLACK_MARGIN = 15
 
 # Setup margin of the repairs from here on. From global routing to sign-off's extraction,
 # the func path from u_part3/sts_offset into u_reg_file.local_value loses its

@@ -17,9 +17,9 @@ if {[info commands ::odb::top_stock_obstruction_destroy] eq ""} {
 }
 
 # NET NAMES
-# The reset trunk's and the status buffers' nets carry the names of the cells that drive them.
-# In SPEF, an internal node of such a net ("status_buffer_4:21") reads as a pin of that cell,
-# and the SPEF reader drops it. Each net named like a cell takes the suffix _net.
+# In SPEF, an internal node of a net named like a cell ("status_buffer_4:21") reads as a pin
+# of that cell, and the SPEF reader drops it. Each net named like a cell takes the suffix
+# _net. The project's own nets are named so from the start (partition_nets.tcl).
 proc top_rename_cell_named_nets {} {
     set block [ord::get_db_block]
     set renamed 0

@@ -72,6 +72,8 @@ proc top::new_cell {master_name name x y} {
     return $inst
 }
 
+# A net's name differs from every cell's: in SPEF, an internal node of a net named like a
+# cell ("status_buffer_4:21") reads as a pin of that cell, and the SPEF reader drops it.
 proc top::new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType SIGNAL
@@ -190,14 +192,14 @@ proc top::build_reset_trunk {} {
     foreach point $points {
         lassign $point y part
         set inst [new_cell $trunk_master reset_trunk_$count $x $y]
-        set output [new_net reset_trunk_$count]
+        set output [new_net reset_trunk_${count}_net]
         [$inst findITerm A] connect $input
         [$inst findITerm Y] connect $output
         if {$part ne ""} {
             move_iterm [$part findITerm rst_n] $output
         }
         lappend cells reset_trunk_$count
-        lappend nets reset_trunk_$count
+        lappend nets reset_trunk_${count}_net
         set input $output
         incr count
     }
@@ -229,12 +231,12 @@ proc top::buffer_status_outputs {} {
             set name status_buffer_$count
             # just east of the partition's edge, on the pin's row
             set inst [new_cell $status_master $name [expr {[microns_of $x] + 0.5}] [microns_of $y]]
-            set stub [new_net $name]
+            set stub [new_net ${name}_net]
             move_iterm $iterm $stub
             [$inst findITerm A] connect $stub
             [$inst findITerm Y] connect $net
             lappend cells $name
-            lappend nets $name
+            lappend nets ${name}_net
             incr count
         }
     }

@@ -59,10 +59,81 @@ proc top::attach_ram_clocks {} {
 # LONG LEAVES
 # The builder's clusters follow the narrow channels. A leaf net of 25 registers can then run
 # 70 to 150 um along a channel and give its clock pins up to 123 ps of slew at TT, against
-# sign-off's 60 ps. A register farther than the reach from its leaf buffer moves to a copy of
-# that buffer, fed from the same parent net and placed at the centre of the registers that it
-# takes: one copy for those north of the buffer and one for those south. A copy whose
-# registers still spread is split again.
+# sign-off's 60 ps. Such a register moves in two steps.
+# - First to the nearest other leaf buffer of the same tree within the reach. The builder
+#   balances its leaves, so the register keeps the tree's latency. A leaf takes at most 6
+#   such registers and stays within 28 sinks, so that its own delay and slew move little.
+# - A register with no such leaf moves to a copy of its own leaf buffer, fed from the same
+#   parent net and placed at the centre of the registers that it takes: one copy for those
+#   north of the buffer and one for those south. A copy whose registers still spread is split
+#   again.
+# A copy's parent can stand far away: one stood 147 um from its copy, across the SRAM
+# column, and that unbuffered wire took 108.6 ps at SS. Hence the other leaves come first.
+proc top::sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc top::nearest_leaf {place own_net leaf_places reach added cap max_sinks} {
+    set best ""
+    set chosen ""
+    dict for {name entry} $leaf_places {
+        lassign $entry net origin
+        if {$net eq $own_net} {
+            continue
+        }
+        if {[dict get $added $name] >= $cap || [sink_count $net] >= $max_sinks} {
+            continue
+        }
+        set gap [distance $place $origin]
+        if {$gap <= $reach && ($best eq "" || $gap < $best)} {
+            set best $gap
+            set chosen $name
+        }
+    }
+    return $chosen
+}
+
+proc top::rehome_far_registers {root_name reach_um cap max_sinks} {
+    set block [ord::get_db_block]
+    set reach [expr {int($reach_um * [$block getDbUnitsPerMicron])}]
+    set leaf_places {}
+    set added {}
+    foreach net [leaf_nets $root_name] {
+        dict set leaf_places [$net getName] [list $net [centre [[driver_of $net] getInst]]]
+        dict set added [$net getName] 0
+    }
+    set moved 0
+    dict for {name entry} $leaf_places {
+        lassign $entry net origin
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]
+                && [distance [centre [$iterm getInst]] $origin] > $reach} {
+                lappend far $iterm
+            }
+        }
+        foreach iterm $far {
+            set place [centre [$iterm getInst]]
+            set target [nearest_leaf $place $net $leaf_places $reach $added $cap $max_sinks]
+            if {$target eq ""} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [lindex [dict get $leaf_places $target] 0]
+            dict incr added $target
+            incr moved
+        }
+    }
+    utl::info FLW 987 "Long leaves of $root_name: $moved registers over $reach_um um from their leaf buffer moved to another leaf within reach."
+    return $moved
+}
+
 proc top::split_leaf {net reach} {
     set buffer [[driver_of $net] getInst]
     set parent [[input_of $buffer] getNet]
@@ -119,6 +190,7 @@ proc top::split_long_leaves {root_name reach_um} {
     utl::info FLW 972 "Long leaves of $root_name: $added buffer copies for registers over $reach_um um from their leaf buffer."
 }
 
+top::rehome_far_registers core_clock 35.0 6 28
 top::split_long_leaves core_clock 35.0
 top::attach_ram_clocks
 
