@@ -63,12 +63,14 @@ proc top::attach_ram_clocks {} {
 # - First to the nearest other leaf buffer of the same tree within the reach. The builder
 #   balances its leaves, so the register keeps the tree's latency. A leaf takes at most 6
 #   such registers and stays within 28 sinks, so that its own delay and slew move little.
-# - A register with no such leaf moves to a copy of its own leaf buffer, fed from the same
-#   parent net and placed at the centre of the registers that it takes: one copy for those
-#   north of the buffer and one for those south. A copy whose registers still spread is split
-#   again.
-# A copy's parent can stand far away: one stood 147 um from its copy, across the SRAM
-# column, and that unbuffered wire took 108.6 ps at SS. Hence the other leaves come first.
+# - A register with no such leaf moves to a copy of a leaf buffer, placed at the centre of
+#   the registers that it takes: one copy for those north of their old buffer and one for
+#   those south. The copy repeats the leaf buffer nearest to that centre, its master and its
+#   parent net, so that its feed is as short as that leaf's and its latency the same. A copy
+#   whose registers still spread is split again.
+# A copy fed from its own leaf's parent stood up to 147 um from it, across the SRAM column,
+# and that unbuffered wire took 108.6 ps at SS. Hence the other leaves come first, and a
+# copy takes a near leaf's feed.
 proc top::sink_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -134,9 +136,26 @@ proc top::rehome_far_registers {root_name reach_um cap max_sinks} {
     return $moved
 }
 
-proc top::split_leaf {net reach} {
+# The leaf buffer nearest to a point, among {net origin} pairs
+proc top::nearest_buffer {place leaf_places} {
+    set best ""
+    set chosen ""
+    foreach entry $leaf_places {
+        lassign $entry net origin
+        set gap [distance $place $origin]
+        if {$best eq "" || $gap < $best} {
+            set best $gap
+            set chosen [[driver_of $net] getInst]
+        }
+    }
+    if {$chosen eq ""} {
+        error "no leaf buffer to copy"
+    }
+    return $chosen
+}
+
+proc top::split_leaf {net reach leaf_places} {
     set buffer [[driver_of $net] getInst]
-    set parent [[input_of $buffer] getNet]
     set origin [centre $buffer]
     set groups {}
     foreach iterm [$net getITerms] {
@@ -160,14 +179,17 @@ proc top::split_leaf {net reach} {
             incr y_sum $y
         }
         set count [llength $iterms]
+        set centre [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+        set model [nearest_buffer $centre $leaf_places]
+        set feed [[input_of $model] getNet]
         set name clkbuf_split_${side}_[$buffer getName]
-        set copy [clock_buffer [$buffer getMaster] $name $parent [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+        set copy [clock_buffer [$model getMaster] $name $feed {*}$centre]
         set copy_net [[$copy getFirstOutput] getNet]
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $copy_net
         }
-        utl::info FLW 971 "[$net getName]: $count registers $side of [$buffer getName] to $name."
+        utl::info FLW 971 "[$net getName]: $count registers $side of [$buffer getName] to $name, fed like [$model getName]."
         incr copies
     }
     return $copies
@@ -179,8 +201,13 @@ proc top::split_long_leaves {root_name reach_um} {
     set added 0
     for {set round 1} {$round <= 3} {incr round} {
         set copies 0
-        foreach net [leaf_nets $root_name] {
-            incr copies [split_leaf $net $reach]
+        set leaves [leaf_nets $root_name]
+        set leaf_places {}
+        foreach net $leaves {
+            lappend leaf_places [list $net [centre [[driver_of $net] getInst]]]
+        }
+        foreach net $leaves {
+            incr copies [split_leaf $net $reach $leaf_places]
         }
         incr added $copies
         if {!$copies} {
