@@ -261,6 +261,28 @@ estimated from placement. Area is the standard-cell area without macros.
      - 0 (router); sign-off DRC clean
      - 4,475.4
      - `Top of the release run of commit 5404240 <top-route-6.rst>`_
+   * - part-views-1
+     - a00e483
+     - dsk_part
+     - FF view of run part-route-6's layout written three ways, outside the flow
+     - not timed
+     - not timed
+     - view arcs 6 to 8 ps shorter with the SPEF read after the constraints
+     - not routed
+     - not routed
+     - 3,340.1 (layout of part-route-6)
+     - `Partition timing views: the SPEF read after the constraints <part-views-1.rst>`_
+   * - top-grt-4
+     - a00e483
+     - dsk_top
+     - global routing, from synthesis, with far registers moved to other leaves and the new views
+     - +26.5 after repair (u_align.column[5])
+     - not read
+     - +0.8 after repair, flow estimate
+     - 0
+     - not routed
+     - not read
+     - `Leaf moves and new partition views, judged at global routing <top-grt-4.rst>`_
 
 Bench runs that changed the design:
 
