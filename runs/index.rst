@@ -283,6 +283,28 @@ estimated from placement. Area is the standard-cell area without macros.
      - not routed
      - not read
      - `Leaf moves and new partition views, judged at global routing <top-grt-4.rst>`_
+   * - part-route-7
+     - ed0ff4d
+     - dsk_part
+     - whole sign-off in ``make signoff`` from a clean checkout; SIGNOFF PASS
+     - +70.2
+     - 0
+     - +5.0
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 3,340.2
+     - `Partition of the release run of commit ed0ff4d <part-route-7.rst>`_
+   * - top-route-7
+     - ed0ff4d
+     - dsk_top
+     - whole sign-off from a clean checkout, the checkout unmoved; SIGNOFF FAIL (slack, electrical, record), clocks open
+     - +12.3
+     - 0
+     - +11.8 func FF, +10.3 shift FF; removal -37.0 shift SS
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 4,607.6
+     - `Top of the release run of commit ed0ff4d <top-route-7.rst>`_
 
 Bench runs that changed the design:
 

@@ -9,7 +9,7 @@ The design has two levels:
 - `dsk_part`, the instance partition, hardened once and placed four times. It holds four lane front-ends, four two-clock 128x64 lane buffers and the core-side deskew.
 - `dsk_top`, the top, an L with the FEC decoder in its notch. It holds the four partitions, eight 64x256 instance buffers, framing, overhead capture and the register block.
 
-![dsk_top routed, run top-route-6 (make signoff, commits 5404240 to 6417924), drawn by make pictures with M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
+![dsk_top routed, run top-route-7 (make signoff, commit ed0ff4d), drawn by make pictures with M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
 
 The routed partition of the same run is in `runs/dsk_part/final.png`.
 Both pictures were drawn with the commands of `make pictures` on this run's databases.
@@ -19,46 +19,41 @@ The documents are in `doc/`: the specification (`spec.rst`), the interface (`int
 ## Status
 
 The design is not signed off, and release 1.0 is not made.
-The figures below come from one run of the sign-off on 2026-12-23 (runs part-route-6 and top-route-6):
+The figures below come from one run of the sign-off on 2026-12-23 (runs part-route-7 and top-route-7):
 
-- `make signoff` on a clean checkout of commit 5404240 with an empty build folder, 8 threads, from 04:17;
-- five later commits reached the checkout during the run, each before the stage that reads it (0332700, 28ac194, bacee5f, 21f2dc7 and 6417924); `runs/top-route-6.rst` gives each step;
-- the top's sign-off ran by the command itself (`signoff run signoff/dsk_top.toml -j 14 --record`), then `scripts/signoff_checks.sh`, as `make signoff` runs them.
+- `make signoff` on a clean checkout of commit ed0ff4d with an empty build folder, 8 threads, from 12:32;
+- the checkout did not move during the run;
+- after the run, `signoff/pending` was brought to its result (commit 446c9c3), and `signoff run signoff/dsk_top.toml --only slack,electrical,clocks,placement,record --record` on the same layout renewed `runs/signoff.csv`.
 
-Every file that a stage read equals its content at commit 6417924.
-Its records are `runs/part-route-6.rst` and `runs/top-route-6.rst`; excerpts are in `runs/signoff-checks-excerpt.txt`, `runs/dsk_top/flat-timing-excerpt.txt` and `runs/dsk_top/gray_bus.rpt` (written by `make gray-bus`; its header reads "tree not clean" because the sign-off's `--record` had rewritten `runs/signoff.csv` in the checkout).
-No whole `make signoff` of one unchanged commit exists for these figures.
+Its records are `runs/part-route-7.rst` and `runs/top-route-7.rst`.
+The project's checks of this run are listed in `runs/signoff-checks-excerpt.txt`.
 
-- `dsk_part`: **SIGNOFF PASS**, 29 checks passed, 5 not applicable (run part-route-6; every figure equals run part-route-5's).
-- `dsk_top`: **SIGNOFF FAIL**, 27 checks passed; `clocks` failed; `slack` open on one hold endpoint (run top-route-6). `record` wrote this run's figures to `runs/signoff.csv`.
-- The project's own checks of the same run (`scripts/signoff_checks.sh`): 8 passed (scan flush of both levels, four-state, Gray-bus report, IR sum, partition reports, top reports, top floorplan); `flat_timing`, `eco_wires` and `hold_gap` failed.
+- `dsk_part`: **SIGNOFF PASS**, 29 checks passed, 5 not applicable (run part-route-7).
+- `dsk_top`: **SIGNOFF FAIL**, 26 checks passed; `slack` (one removal check in shift), `electrical` (slew at two pins) and `record` failed; `clocks` open (port skew) (run top-route-7). The record run with the new pending list reads `slack` and `electrical` open.
+- The project's own checks of the same run (`scripts/signoff_checks.sh`): see `runs/signoff-checks-excerpt.txt`; `flat_timing` failed.
 
 ### What the run closed
 
-- Setup at SS, TT and FF in both modes at the top: worst +3.5 ps at SS (run top-route-5: -282.2 ps).
-  - `rst_n` into `u_part3/rst_n`: +33.4 ps against the 500 ps bound. A trunk of 7 buffers up the channel east of the partitions carries the reset (`flow/dsk_top/partition_nets.tcl`, the plan's Reset).
-  - `u_part3/sts_offset` into `u_reg_file.local_value`: +12.4 ps. Each partition status output gets a buffer beside its pin, and the flow's mode gives `local_value` 60 ps more setup uncertainty for the gap between the flow's estimate and sign-off's extraction on these 400 um wires.
-- Slew: within 320 ps at every pin. The ECO stage swaps drivers above 290 ps to a faster flavour (8 drivers).
-- Output hold at the register port in shift: met. The ECO stage's hold margin is 10 ps (269 registers swapped).
-- Outline goals, IR drop, DRC, LVS, routing, power grid and every other sign-off check of both levels pass.
+- Hold at FF in func and shift at the top: +11.8 ps and +10.3 ps (run top-route-6: -7.4 ps on one scan link).
+  - The clock-tree stage moves a register far from its leaf buffer to the nearest other leaf in reach (55 registers). A leaf copy takes the feed of the leaf buffer nearest to it. No copy hangs on a far parent.
+  - The hold repair margin is 15 ps, from the 14.4 ps gap of `make hold-gap` on run top-route-6.
+- Flat hold at FF from the partitions into the top: met (run top-route-6: -11.1 ps on 26 endpoints). The partition's views read the SPEF after the constraints; their FF clock-to-output arcs moved 6 to 8 ps towards flat timing (`runs/part-views-1.rst`).
+- Setup at SS: +12.3 ps at the top (run top-route-6: +3.5 ps), +70.2 ps in the partition.
+- The final report renames no net: the channel buffers' nets are named with `_net` from the start.
 
 ### Open
 
-The top, run top-route-6, unless named:
+The top, run top-route-7, unless named:
 
-- core clock port skew: 21 of 524 port registers more than 50 ps from the mean, worst `u_buffer3/fec_data[42]` 89.4 ps after it at SS (82.6 ps TT, 78.9 ps FF). Cause: `clkbuf_split_north_clkbuf_leaf_217_core_clock`, a copy of a leaf buffer that the clock-tree stage adds for registers far from their leaf, stands at its registers (x = 116 um, y = 506 um), but its parent `clkbuf_5_18_0_core_clock` stands at x = 74 um, y = 401 um: 147 um of unbuffered clock wire across the SRAM column, 108.6 ps to the copy's output at SS.
-- hold at FF in func and shift: one scan link, `u_buffer2/fec_data[87]` into `u_buffer2/fec_data[105]` SI, -7.4 ps. Its capture clock comes from the sister copy of the same leaf. A faster flavour of that copy gives only 3.9 ps in the flow's extraction; the cure is the copy's feed from its parent, or a hold buffer by a routed ECO.
-- setup at SS keeps 3.5 ps, on a reset-synchroniser fan-out path (`u_core_reset_sync.stage2` into `u_frame2.frame_lost`).
-- flat timing (`make flat-timing` in the same run): func SS core clock skew across levels 125.9 ps against 100 ps and insertion 658.9 ps against 600 ps (run top-route-5: 100.4 and 596.2 ps); func FF hold -11.1 ps from `u_part2`'s `dsk_data` into `u_buffer2/in_data` on 26 endpoints, which sign-off with the partition's view passes, and skew 109.3 ps; shift FF the same scan link as sign-off, -7.4 ps. Setup passes flat (worst +3.5 ps). Shift SS passes. The `lane_data` hold miss of run top-route-5 is gone.
-- hold gap at the top (`make hold-gap`): 14.4 ps against the 12 ps repair margin (run top-route-5: 20.5 ps). The partition's gap, 10.3 ps, is within its margin.
-- `make eco-wires` fails: the final report renames 239 nets after the ECO stage, and the check, which compares by net name, finds 239 nets lost and 239 new. No net changed its wires or connections.
-- The partition's `lane_data` hold budget in shift (commit 5404240) changed no cell of the partition (run part-route-6).
-- the partition's view does not read its SPEF again after its constraints; its output arcs move up to 15.5 ps (`scan_out[1]`).
+- core clock port skew: 24 of 524 port registers more than 50 ps from the mean, worst `u_buffer2/fec_data[83]` 60.1 ps after it at SS (54.9 ps TT, 51.7 ps FF; run top-route-6: 89.4 ps). Its leaf buffer `clkbuf_leaf_218_core_clock` stands by the notch; its parent stands 94 um west, across the SRAM column. The fec registers need a subtree of their own.
+- slew at SS: `u_buffer3/_3281_/A` 405.1 ps and `place13471/A` 322.4 ps against 320 ps (TT and FF: the first pin). Their wire buffers stand 241 um and 166 um from their loads, after the legaliser's moves of up to 592 rows behind the global-route repairs.
+- removal in shift at SS: `rst_n` into `u_reg_reset_sync` stage1 and stage2, -37.0 ps. The flow's reset hold step skips these RESETN pins (FLW-0943), and the stock repair keeps off `rst_n`'s wire.
+- flat timing (`make flat-timing` in the same run): func SS core clock skew across levels 113.7 ps against 100 ps and insertion 641.3 ps against 600 ps (run top-route-6: 125.9 and 658.9 ps), set by the top's own registers (481.4 to 595.1 ps); func FF skew 104.2 ps; shift SS the same removal miss as sign-off, -35.5 ps. Setup passes flat (+12.3 ps). Hold passes at FF in both modes.
+- the partition's clock-tree stage gave a different database from the same inputs at the same 8 threads (run part-route-7); its cause was not traced.
 - the ECO stage does not time the design again after its swaps; sign-off judges them.
-- the ECO stage's SPEF of run top-route-6 dropped nodes (STA-1652, over the 1,000-message limit) on the 239 nets named like their driver; the final report renames them, and sign-off's parasitics check passes.
 - the Gray-bus hold at FF uses `set_min_delay 0` in place of the false-path hold; the specification gives no hold limit for it.
 - acceptance runs one seed per ppm value and one partition at the full 180 ns of lane skew (`runs/acceptance-1.rst`).
-- CI took 43 min 46 s on a clean clone of commit 0332700 with the release run beside it (15 passed, 0 failed), and 37 min 28 s alone on commit 9bfce3f, against a 20 min target. The partition flow (9 min), the top's early check (14 min) and the mutant runs (15 min) take most of it.
+- CI took 39 min on a clean clone of commit ed0ff4d with the release run beside it (15 passed, 0 failed), against a 20 min target. The partition flow (8 min), the top's early check (11 min) and the mutant runs take most of it.
 - `make handoff` builds from signed-off runs only, so it has not built the top's views.
 - The partition's constraints (`flow/dsk_part/dsk_part.sdc`) still carry run history in their comments; their content keys the partition's stages, so they change with the next partition run.
 
@@ -68,20 +63,20 @@ The RTL is frozen from commit fa65f03 on; its last change is in commit edc96ef.
 
 ### Targets against the release run
 
-Figures from run part-route-6 and run top-route-6 (the sign-off run of commits 5404240 to 6417924) unless the source says otherwise.
+Figures from run part-route-7 and run top-route-7 (the sign-off run of commit ed0ff4d) unless the source says otherwise.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition cells | estimate 25,000 (ceiling 50,000) | 26,398 synthesized, N_CMP 32 | signoff `synth_cells` |
-| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized; 28,217 logic cells routed, with clock, hold and repair buffers | signoff `synth_cells`; `make top-final-reports` |
+| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized; 29,732 cells placed and routed, with clock, hold and repair buffers | signoff `synth_cells`, `placed_cells` |
 | All levels | about 114,000 cells | 136,253 logic cells placed and routed | `make top-final-reports` |
 | SLVT share | at most 28% | partition 0.0%, top 8.1%, all levels 1.7% | `make top-final-reports` |
 | Partition utilization | 48% | 48.9% routed (die 63.18 x 153.36 um) | `make part-route-reports` |
 | Outline goals | partition 9,770 um2, top 127,400 um2 | 9,689.3 um2 and 126,995 um2 | signoff `goals` |
 | Top channels | at most 12 um | 5.42 um between partitions, 10.80 um partition to SRAM; every channel within 12 um | `make top-final-reports` |
-| Partition setup and hold | not negative, both modes, SS/TT/FF | setup +59.3 ps, hold +7.9 ps | signoff `slack` |
-| Top setup and hold | not negative, both modes, SS/TT/FF | setup +3.5 ps; hold -7.4 ps at FF on one scan link, func and shift (open) | signoff `slack` |
-| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | SS: skew 125.9 ps, insertion 658.9 ps; FF: skew 109.3 ps, insertion 467.7 ps (open) | `make flat-timing` |
+| Partition setup and hold | not negative, both modes, SS/TT/FF | setup +70.2 ps, hold +5.0 ps | signoff `slack` |
+| Top setup and hold | not negative, both modes, SS/TT/FF | setup +12.3 ps; hold +11.8 ps func FF, +10.3 ps shift FF; removal -37.0 ps in shift at SS on `rst_n` (open) | signoff `slack` |
+| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | SS: skew 113.7 ps, insertion 641.3 ps; FF: skew 104.2 ps, insertion 454.2 ps (open) | `make flat-timing` |
 | Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 35.0 to 36.9 ps and 147.2 to 151.9 ps at SS inside the partition (run part-route-5, the same layout); flat with the top, 36.9 ps and 143.3 ps | `make part-route-reports`; `make flat-timing` |
 | Throughput, partition | at least 111.7 Gb/s | 111.87 Gb/s | signoff `bench` |
 | Throughput, top | at least 447.0 Gb/s | 447.58 Gb/s | signoff `bench` |
@@ -96,9 +91,10 @@ Figures from run part-route-6 and run top-route-6 (the sign-off run of commits 5
 | DRC, LVS | clean | clean at both levels | signoff `drc`, `lvs` |
 | Gate-level simulation | every bench run | both levels, synthesized and final netlists, 4 starts a run | signoff `gatesim` |
 | Scan chains | every chain shifts | partition 8 chains; top 8 chains through all four partitions; 0 mismatches | `make scan-flush-part`, `make scan-flush-top` |
-| Top detailed routing | 0 violations | 0 in the eighth pass | `make top-final` |
-| Core clock port skew, top | 50 ps at the port registers | 89.4 ps at SS, 21 of 524 registers over | signoff `clocks` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL (`clocks`), `slack` open | signoff |
+| Top detailed routing | 0 violations | 0 violations, 59 min | `make top-final` |
+| Core clock port skew, top | 50 ps at the port registers | 60.1 ps at SS, 24 of 524 registers over (open) | signoff `clocks` |
+| Slew, top | 320 ps | 405.1 ps at SS on one pin, 322.4 ps on another (open) | signoff `electrical` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL (`slack`, `electrical`, `record`; `clocks` open) | signoff |
 
 ## Build and test
 
