@@ -297,7 +297,7 @@ estimated from placement. Area is the standard-cell area without macros.
    * - top-route-7
      - ed0ff4d
      - dsk_top
-     - whole sign-off from a clean checkout, the checkout unmoved; SIGNOFF FAIL (slack, electrical, record), clocks open
+     - whole sign-off from a clean checkout (moved to 446c9c3, pending only, before the project's checks); SIGNOFF FAIL (slack, electrical, record), clocks open
      - +12.3
      - 0
      - +11.8 func FF, +10.3 shift FF; removal -37.0 shift SS

@@ -3,7 +3,8 @@ Partition of the release run of commit ed0ff4d
 
 ``make signoff`` on a clean checkout of commit ed0ff4d with an empty build folder, 8 threads,
 started 2026-12-23 12:32. This record covers its partition part. The top's part is run
-top-route-7. The checkout did not move during the run.
+top-route-7. The checkout moved to commit 446c9c3 (pending and this record only) after the
+top's sign-off.
 
 Change against run part-route-6
 -------------------------------

@@ -2,13 +2,16 @@ Top of the release run of commit ed0ff4d: leaf moves, new views, 15 ps hold marg
 ==================================================================================
 
 ``make signoff`` on a clean checkout of commit ed0ff4d with an empty build folder, 8 threads,
-started 2026-12-23 12:32 (the partition's part is run part-route-7). The checkout did not
-move while the run went on. The top's stages ran from 13:34 to 15:30, its sign-off from
+started 2026-12-23 12:32 (the partition's part is run part-route-7). The checkout moved to
+commit 446c9c3 at 16:27, after the top's sign-off and before the project's checks. That
+commit changes only ``signoff/pending`` and a run record, which no stage or check reads. The top's stages ran from 13:34 to 15:30, its sign-off from
 15:30 to 16:27, and the project's checks after it.
 
 After the run, ``signoff/pending`` was brought to its result (commit 446c9c3), and
 ``signoff run signoff/dsk_top.toml --only slack,electrical,clocks,placement,record --record``
-renewed the recorded figures in ``runs/signoff.csv``. That run reads the same layout.
+renewed the top's cell area, setup and hold in ``runs/signoff.csv`` (6 figures). That run
+reads the same layout. Its verdict: SIGNOFF PARTIAL, with ``slack``, ``electrical`` and
+``clocks`` open, each on its pending rows.
 
 Changes against run top-route-6
 -------------------------------

@@ -22,8 +22,8 @@ The design is not signed off, and release 1.0 is not made.
 The figures below come from one run of the sign-off on 2026-12-23 (runs part-route-7 and top-route-7):
 
 - `make signoff` on a clean checkout of commit ed0ff4d with an empty build folder, 8 threads, from 12:32;
-- the checkout did not move during the run;
-- after the run, `signoff/pending` was brought to its result (commit 446c9c3), and `signoff run signoff/dsk_top.toml --only slack,electrical,clocks,placement,record --record` on the same layout renewed `runs/signoff.csv`.
+- the checkout moved to commit 446c9c3 at 16:27, after the top's sign-off and before the project's checks; that commit changes only `signoff/pending` and a run record, which no stage or check reads;
+- after the run, `signoff/pending` was brought to its result (commit 446c9c3), and `signoff run signoff/dsk_top.toml --only slack,electrical,clocks,placement,record --record` on the same layout renewed the top's cell area, setup and hold in `runs/signoff.csv`; its verdict is SIGNOFF PARTIAL with `slack`, `electrical` and `clocks` open, each on its pending rows. The top's wire length and power in that file stay from run top-route-6, and the partition's rows from run part-route-6 (its `record` check passed).
 
 Its records are `runs/part-route-7.rst` and `runs/top-route-7.rst`.
 The project's checks of this run are listed in `runs/signoff-checks-excerpt.txt`.
@@ -40,6 +40,8 @@ The project's checks of this run are listed in `runs/signoff-checks-excerpt.txt`
 - Flat hold at FF from the partitions into the top: met (run top-route-6: -11.1 ps on 26 endpoints). The partition's views read the SPEF after the constraints; their FF clock-to-output arcs moved 6 to 8 ps towards flat timing (`runs/part-views-1.rst`).
 - Setup at SS: +12.3 ps at the top (run top-route-6: +3.5 ps), +70.2 ps in the partition.
 - The final report renames no net: the channel buffers' nets are named with `_net` from the start.
+- `make eco-wires` passes: all 33,672 nets of the top keep their wires through the ECO stage (run top-route-6 failed on the 239 renamed nets).
+- Gray-bus report and IR sum pass (see the table).
 
 ### Open
 
@@ -85,8 +87,8 @@ Figures from run part-route-7 and run top-route-7 (the sign-off run of commit ed
 | Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 17 of 20; top 29 of 30, 15 of 20 | signoff `mutants` |
 | Coverage | 90% lines and branches | partition 99.0% and 98.7%, top 99.5% and 99.0% | signoff `coverage` |
 | Gray buses, partition | 200 ps spread, 800 ps to the first synchroniser | every crossing passes both bounds at SS, TT and FF | `make part-route-reports` (`crossings_routed.rpt`) |
-| Gray buses, flat, 16 lanes | 200 ps spread, 800 ps to the first synchroniser | 32 buses: SS worst spread 46.1 ps, delay 155.2 ps; FF worst spread 21.7 ps, delay 77.2 ps, earliest bit 46.3 ps (`runs/dsk_top/gray_bus.rpt`) | `make gray-bus` |
-| Static IR drop | partition 1%, top 2%, sum 3% | VDD 0.975%, 1.625%, sum 2.600%; VSS 0.964%, 1.559%, sum 2.523% | `make ir-sum` |
+| Gray buses, flat, 16 lanes | 200 ps spread, 800 ps to the first synchroniser | 32 buses: SS worst spread 45.9 ps, delay 154.9 ps; FF worst spread 21.6 ps, delay 77.1 ps (`runs/dsk_top/gray_bus.rpt`) | `make gray-bus` |
+| Static IR drop | partition 1%, top 2%, sum 3% | VDD 0.976%, 1.539%, sum 2.515%; VSS 0.965%, 1.512%, sum 2.477% | `make ir-sum` |
 | Power | none | partition 35.1 mW, top 228.6 mW | signoff `power` |
 | DRC, LVS | clean | clean at both levels | signoff `drc`, `lvs` |
 | Gate-level simulation | every bench run | both levels, synthesized and final netlists, 4 starts a run | signoff `gatesim` |
