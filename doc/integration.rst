@@ -269,8 +269,12 @@ Reset
 - Run top-route-6 meets both bounds: +33.4 ps at SS into ``u_part3/rst_n`` at sign-off, and
   flat timing finds no reset path under the whole 800 ps (run top-route-5: -282.2 ps and
   -161.0 ps).
+- Run top-route-7: flat timing at SS finds no reset path under the whole 800 ps (worst
+  +235.8 ps into ``u_part3``'s lane synchronisers).
 - In ``shift`` the tester holds ``rst_n`` for 40% of the scan period against ``scan_clk``,
   and sign-off checks recovery and removal.
+- In run top-route-7, removal of ``rst_n`` into ``u_reg_reset_sync`` misses by 37.0 ps in
+  ``shift`` at SS (open in ``signoff/pending``).
 - A lane clock may be stopped while ``rst_n`` is low, for example while its CDR has not
   locked. That lane joins when its clock starts, and the others need no second reset.
 - The register port answers nothing until the core's reset release is seen on ``reg_clk``.
