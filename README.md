@@ -30,7 +30,7 @@ The project's checks of this run are listed in `runs/signoff-checks-excerpt.txt`
 
 - `dsk_part`: **SIGNOFF PASS**, 29 checks passed, 5 not applicable (run part-route-7).
 - `dsk_top`: **SIGNOFF FAIL**, 26 checks passed; `slack` (one removal check in shift), `electrical` (slew at two pins) and `record` failed; `clocks` open (port skew) (run top-route-7). The record run with the new pending list reads `slack` and `electrical` open.
-- The project's own checks of the same run (`scripts/signoff_checks.sh`): see `runs/signoff-checks-excerpt.txt`; `flat_timing` failed.
+- The project's own checks of the same run (`scripts/signoff_checks.sh`): 10 passed (scan flush of both levels, four-state, Gray-bus report, IR sum, ECO wires, hold gap, partition reports, top reports, top floorplan); `flat_timing` failed (`runs/signoff-checks-excerpt.txt`).
 
 ### What the run closed
 
@@ -40,6 +40,7 @@ The project's checks of this run are listed in `runs/signoff-checks-excerpt.txt`
 - Flat hold at FF from the partitions into the top: met (run top-route-6: -11.1 ps on 26 endpoints). The partition's views read the SPEF after the constraints; their FF clock-to-output arcs moved 6 to 8 ps towards flat timing (`runs/part-views-1.rst`).
 - Setup at SS: +12.3 ps at the top (run top-route-6: +3.5 ps), +70.2 ps in the partition.
 - The final report renames no net: the channel buffers' nets are named with `_net` from the start.
+- `make hold-gap` passes: the top's largest gap is 13.6 ps against its 15 ps margin, the partition's 10.7 ps against 12 ps.
 - `make eco-wires` passes: all 33,672 nets of the top keep their wires through the ECO stage (run top-route-6 failed on the 239 renamed nets).
 - Gray-bus report and IR sum pass (see the table).
 
@@ -71,8 +72,8 @@ Figures from run part-route-7 and run top-route-7 (the sign-off run of commit ed
 |---|---|---|---|
 | Partition cells | estimate 25,000 (ceiling 50,000) | 26,398 synthesized, N_CMP 32 | signoff `synth_cells` |
 | Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized; 29,732 cells placed and routed, with clock, hold and repair buffers | signoff `synth_cells`, `placed_cells` |
-| All levels | about 114,000 cells | 136,253 logic cells placed and routed | `make top-final-reports` |
-| SLVT share | at most 28% | partition 0.0%, top 8.1%, all levels 1.7% | `make top-final-reports` |
+| All levels | about 114,000 cells | 137,776 logic cells placed and routed | `make top-final-reports` |
+| SLVT share | at most 28% | partition 0.0%, top 7.7%, all levels 1.7% | `make top-final-reports` |
 | Partition utilization | 48% | 48.9% routed (die 63.18 x 153.36 um) | `make part-route-reports` |
 | Outline goals | partition 9,770 um2, top 127,400 um2 | 9,689.3 um2 and 126,995 um2 | signoff `goals` |
 | Top channels | at most 12 um | 5.42 um between partitions, 10.80 um partition to SRAM; every channel within 12 um | `make top-final-reports` |
