@@ -77,8 +77,9 @@ top-place: top-floorplan
 
 # CLOCK TREE, ROUTING AND FINISH
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place.sha256 $(TOP_COMMON) \
-	$(addprefix flow/dsk_top/,clock_common.tcl clock_tree.tcl post_cts.tcl scan_reorder.tcl)
-TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.sha256 flow/dsk_top/global_route.tcl
+	$(addprefix flow/dsk_top/,clock_common.tcl clock_tree.tcl post_cts.tcl hold_mend.tcl scan_reorder.tcl)
+TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.sha256 \
+	$(addprefix flow/dsk_top/,global_route.tcl post_global_route.tcl clock_common.tcl hold_mend.tcl)
 TOP_DROUTE_INPUTS := $(TOP_STAMPS)/grt.sha256
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/droute.sha256 flow/dsk_top/eco.tcl flow/dsk_top/eco_extract.tcl
 TOP_PART_GDS := build/dsk_part/results/asap7/dsk_part/base/6_final.gds

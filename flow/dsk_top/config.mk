@@ -111,6 +111,8 @@ export SETUP_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# A second slew repair and the reset synchroniser's removal, after the stock repairs
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 
 # DETAILED ROUTE
 # The ECO stage after it mends what detailed routing leaves. Left at the platform's 64, a

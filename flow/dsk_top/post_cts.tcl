@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW_DIR)/clock_common.tcl
+source $::env(TOP_FLOW_DIR)/hold_mend.tcl
 
 # INSTANCE BUFFER CLOCK PINS
 # Each SRAM's clock pin gets a buffer of its own beside it. The buffer is fed two levels
@@ -217,8 +218,87 @@ proc top::split_long_leaves {root_name reach_um} {
     utl::info FLW 972 "Long leaves of $root_name: $added buffer copies for registers over $reach_um um from their leaf buffer."
 }
 
+# FAR-FED LEAVES
+# The builder places a parent at the centre of its leaves. Across the SRAM columns and along
+# the notch, a leaf buffer can stand 60 to 126 um from its parent. Such an unbuffered feed
+# makes its registers 60 to 70 ps later at SS than leaves fed over short wires, and fec port
+# registers on it break the port skew bound of 50 ps.
+# A leaf buffer fed over more than the bound takes the nearest feed net of the same depth,
+# where that feed's driver stands at least the saving nearer. The leaf keeps its depth, so
+# that its latency stays that of the tree; the shorter wire takes the delay away. A feed
+# net takes at most two such leaves, so that its own load moves little.
+proc top::buffer_depth {net} {
+    set depth 0
+    while {[set net [parent_net $net]] ne "NULL"} {
+        incr depth
+    }
+    return $depth
+}
+
+proc top::refeed_far_leaves {root_name bound_um saving_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bound [expr {int($bound_um * $dbu)}]
+    set saving [expr {int($saving_um * $dbu)}]
+    # {leaf buffer, feed net, depth} of each leaf; {feed net, driver's centre} by depth
+    set leaves {}
+    set feeds {}
+    foreach net [leaf_nets $root_name] {
+        set buffer [[driver_of $net] getInst]
+        set feed [[input_of $buffer] getNet]
+        set feeder [driver_of $feed]
+        if {$feeder eq "NULL"} {
+            continue
+        }
+        set depth [buffer_depth $net]
+        lappend leaves [list $buffer $feed $depth]
+        if {![dict exists $feeds $depth [$feed getName]]} {
+            dict set feeds $depth [$feed getName] [list $feed [centre [$feeder getInst]]]
+        }
+    }
+    set added {}
+    set moved 0
+    foreach leaf $leaves {
+        lassign $leaf buffer feed depth
+        set place [centre $buffer]
+        set length [distance $place [lindex [dict get $feeds $depth [$feed getName]] 1]]
+        if {$length <= $bound} {
+            continue
+        }
+        set best ""
+        set chosen ""
+        dict for {name entry} [dict get $feeds $depth] {
+            lassign $entry other_feed origin
+            if {$other_feed eq $feed || ([dict exists $added $name] && [dict get $added $name] >= 2)} {
+                continue
+            }
+            set gap [distance $place $origin]
+            if {$best eq "" || $gap < $best} {
+                set best $gap
+                set chosen $other_feed
+            }
+        }
+        if {$chosen eq "" || $best > $length - $saving} {
+            utl::info FLW 989 [format "%s: fed over %.1f um; no feed of depth %d %.1f um nearer." \
+                [$buffer getName] [expr {$length / 1000.0}] $depth $saving_um]
+            continue
+        }
+        set iterm [input_of $buffer]
+        $iterm disconnect
+        $iterm connect $chosen
+        dict incr added [$chosen getName]
+        utl::info FLW 988 [format "%s: feed of %.1f um from %s replaced by %.1f um from %s." \
+            [$buffer getName] [expr {$length / 1000.0}] [$feed getName] \
+            [expr {$best / 1000.0}] [$chosen getName]]
+        incr moved
+    }
+    utl::info FLW 990 "Far-fed leaves of $root_name: $moved leaf buffers take a nearer feed of their depth."
+    return $moved
+}
+
 top::rehome_far_registers core_clock 35.0 6 28
 top::split_long_leaves core_clock 35.0
+top::refeed_far_leaves core_clock 60.0 20.0
 top::attach_ram_clocks
 
 # SCAN CLOCK AT THE MUX
@@ -579,111 +659,14 @@ proc top::reset_wire_nets {} {
 }
 
 
-# Endpoints that miss hold at the fast corner, with the flow's margin
-proc top::hold_misses {margin} {
-    set misses {}
-    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
-            -group_path_count 10000 -endpoint_path_count 1] {
-        lappend misses [get_property $path endpoint]
-    }
-    return $misses
-}
-
-# Worst setup slack at a pin at the slow corner, ps
-proc top::setup_slack {pin} {
-    set paths [find_timing_paths -path_delay max -corner slow -to $pin]
-    if {![llength $paths]} {
-        return 1e6
-    }
-    return [get_property [lindex $paths 0] slack]
-}
-
-# The delay cell that setup leaves room for: HB4 (about 84 ps at SS), the smaller HB1,
-# or none
-proc top::delay_cell_for {pin} {
-    set slack [setup_slack $pin]
-    if {$slack > 150} {
-        return HB4xp67_ASAP7_75t_L
-    }
-    if {$slack > 60} {
-        return HB1xp67_ASAP7_75t_L
-    }
-    return ""
-}
-
-# Where a delay cell for a missing pin goes, in dbu: beside a register, or beside a
-# partition's input pin on the partition's edge. "" for any other pin.
-proc top::mend_location {block name} {
-    if {![regexp {^(.*)/([^/]+)$} $name -> owner pin_name]} {
-        return ""
-    }
-    # The database keeps a bus bit's brackets escaped in the flattened name; STA does not
-    set inst [$block findInst $owner]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $owner]]
-    }
-    if {$inst eq "NULL"} {
-        error "hold: no instance $owner in the database"
-    }
-    if {[[$inst getMaster] getName] eq "dsk_part"} {
-        lassign [[$inst findITerm $pin_name] getAvgXY] found x y
-        if {!$found} {
-            error "hold: $name has no pin shape"
-        }
-        return [list $x $y]
-    }
-    if {$pin_name in {D SI}} {
-        return [centre $inst]
-    }
-    return ""
-}
-
-# A delay cell in front of each missing register input or partition input, where setup
-# leaves room for it. A pin that still misses after a round gets one more, up to the round
-# limit. Without that check, repair can put four HB4 on one D pin for a hold miss in shift
-# and break setup in func by 220 ps. The stock repair's capped passes leave partition
-# inputs too: in shift, u_part0's scan_in pins count from scan_clk's mean arrival.
-proc top::mend_hold {margin rounds {pattern *}} {
-    set block [ord::get_db_block]
-    set added 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set misses {}
-        foreach pin [hold_misses $margin] {
-            if {[string match $pattern [get_full_name $pin]]} {
-                lappend misses $pin
-            }
-        }
-        if {![llength $misses]} {
-            break
-        }
-        foreach pin $misses {
-            set name [get_full_name $pin]
-            set location [mend_location $block $name]
-            if {$location eq ""} {
-                utl::warn FLW 943 "hold: $name is neither a register nor a partition input; left to the next stage"
-                continue
-            }
-            set cell [delay_cell_for $pin]
-            if {$cell eq ""} {
-                utl::warn FLW 949 "hold: $name has no setup slack for a delay cell; left to the next stage"
-                continue
-            }
-            set dbu [$block getDbUnitsPerMicron]
-            lassign $location x y
-            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name hold_mend_${round}_$added -net_name hold_mend_net_${round}_$added
-            incr added
-        }
-        estimate_parasitics -placement
-    }
-    utl::info FLW 944 "hold: $added delay cells put in front of register and partition inputs ($pattern)."
-}
-
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
 
 # The partitions' rst_n pins first, so that the stock repair spends no pass on them.
 top::mend_hold $hold_margin 4 u_part*/rst_n
+
+# Removal of rst_n into the register port's reset synchroniser misses at the slow corner
+# only; the fast corner's repair does not see it.
+top::mend_hold $hold_margin 4 *reset_sync*/RESETN slow
 
 # lane_data's shift hold next, with delay cells at the partition pins. Some 900 cells close
 # all 512 missing pins of u_part0 and u_part3; they legalise within 10 um and leave setup
