@@ -3,25 +3,22 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
 # RUN ONE STEP
-# A step passes only on exit status 0. Its log stays in build/ci/.
+# A step passes only on exit status 0. Its log stays in build/ci/, and its result line goes to
+# the results file of its lane ($results).
 run_step() {
     local name=$1
     shift
     local log="build/ci/${name}.log"
-    local start=$SECONDS
+    local start
+    start=$(date +%s)
     echo "=== ${name}: $*"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- ${name}: pass ($((SECONDS - start)) s)"
+        echo "pass ${name}" >>"$results"
+        echo "--- ${name}: pass ($(( $(date +%s) - start )) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "--- ${name}: FAIL ($((SECONDS - start)) s); last lines of ${log}:"
+        echo "fail ${name}" >>"$results"
+        echo "--- ${name}: FAIL ($(( $(date +%s) - start )) s); last lines of ${log}:"
         tail -n 30 "$log"
     fi
 }
@@ -51,26 +48,57 @@ top_early() {
         -D part_views=build/dsk_part/views_placed
 }
 
+# LANES
+# The quick checks run first. The simulation lane (benches, coverage, mutants) and the layout
+# lane (partition flow, the top's early check, floorplan checks) share no file and run side
+# by side: each takes about 19 minutes, against 39 minutes in one sequence.
+quick_lane() {
+    run_step lock signoff lock
+    run_step refmodel python3 model/dsk_model.py --self-test
+    run_step xcheck make xcheck
+    run_step merged_registers bash scripts/merged_registers.sh
+}
+
+simulation_lane() {
+    run_step part_bench signoff_step build/signoff/dsk_part.ci signoff/dsk_part.toml --only lock,design,bench
+    run_step part_coverage signoff_step build/signoff/dsk_part.ci_coverage signoff/dsk_part.toml --only coverage -j 4
+    run_step part_mutants signoff_step build/signoff/dsk_part.ci_mutants signoff/dsk_part.toml --only mutants -j 8
+    run_step top_bench signoff_step build/signoff/dsk_top.ci signoff/dsk_top.toml --only lock,design,bench
+    run_step top_coverage signoff_step build/signoff/dsk_top.ci_coverage signoff/dsk_top.toml --only coverage -j 4
+    run_step top_mutants signoff_step build/signoff/dsk_top.ci_mutants signoff/dsk_top.toml --only mutants -j 8
+}
+
+layout_lane() {
+    run_step part_flow make part-ci
+    run_step top_early top_early
+    run_step top_floorplan make top-floorplan-check
+    run_step top_floorplan_bad make top-floorplan-bad
+    run_step eco_wires_cases make eco-wires-cases
+}
+
+# Steps in all lanes; a lane that ends early leaves fewer result lines, and the run fails.
+expected_steps=15
+
 mkdir -p build/ci
+rm -f build/ci/*.results build/ci/*.out
 
-run_step lock signoff lock
-run_step refmodel python3 model/dsk_model.py --self-test
-run_step xcheck make xcheck
-run_step merged_registers bash scripts/merged_registers.sh
-run_step part_bench signoff_step build/signoff/dsk_part.ci signoff/dsk_part.toml --only lock,design,bench
-run_step part_coverage signoff_step build/signoff/dsk_part.ci_coverage signoff/dsk_part.toml --only coverage -j 4
-run_step part_mutants signoff_step build/signoff/dsk_part.ci_mutants signoff/dsk_part.toml --only mutants -j 8
-run_step top_bench signoff_step build/signoff/dsk_top.ci signoff/dsk_top.toml --only lock,design,bench
-run_step top_coverage signoff_step build/signoff/dsk_top.ci_coverage signoff/dsk_top.toml --only coverage -j 4
-run_step top_mutants signoff_step build/signoff/dsk_top.ci_mutants signoff/dsk_top.toml --only mutants -j 8
-run_step part_flow make part-ci
-run_step top_early top_early
-run_step top_floorplan make top-floorplan-check
-run_step top_floorplan_bad make top-floorplan-bad
-run_step eco_wires_cases make eco-wires-cases
+results=build/ci/quick.results quick_lane
+results=build/ci/simulation.results simulation_lane >build/ci/simulation.out 2>&1 &
+simulation_pid=$!
+results=build/ci/layout.results layout_lane >build/ci/layout.out 2>&1 &
+layout_pid=$!
+wait "$simulation_pid" "$layout_pid"
+cat build/ci/simulation.out build/ci/layout.out
 
+# SUMMARY
+passed=$(cat build/ci/*.results | grep -c '^pass ')
+failed=$(cat build/ci/*.results | grep -c '^fail ')
 echo "${passed} passed, ${failed} failed"
+if (( passed + failed != expected_steps )); then
+    echo "$(( expected_steps - passed - failed )) steps left no result"
+    exit 1
+fi
 if (( failed > 0 )); then
-    echo "failed steps: ${failures[*]}"
+    echo "failed steps: $(grep -h '^fail ' build/ci/*.results | cut -d' ' -f2 | tr '\n' ' ')"
     exit 1
 fi
