@@ -107,6 +107,9 @@ Reading
   detailed placement after the global-route repairs reported a largest move of 592 rows
   (DPL-0005). A cure is a buffer on each wire by a routed ECO, and a bound on the
   legaliser's moves.
+  Correction (run record top-grt-5): the 592 rows are the legaliser's reach, set by the
+  flow; its largest move in that stage was 19.6 um. The stage's own ``repair_design`` left
+  both wires, and its timing and hold repairs ran after it.
 - Removal in shift at SS: ``rst_n`` into ``u_reg_reset_sync`` stage1 and stage2, -37.0 ps.
   The flow's reset hold step skips these RESETN pins (FLW-0943: neither a register input
   nor a partition input), and the stock repair keeps off ``rst_n``'s wire. In run
