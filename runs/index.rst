@@ -305,6 +305,17 @@ estimated from placement. Area is the standard-cell area without macros.
      - 0 (router); sign-off DRC clean
      - 4,607.6
      - `Top of the release run of commit ed0ff4d <top-route-7.rst>`_
+   * - top-grt-5
+     - 143a2c5 (working tree)
+     - dsk_top
+     - clock-tree stage and global-route stage alone, on run top-route-7's databases
+     - +15.5 after the new hook, flow estimate
+     - not read
+     - +5.4 after the new hook (removal -36.1 before it), flow estimate
+     - not read
+     - not routed
+     - not read
+     - `Far-fed leaves, removal at the slow corner and a second slew repair <top-grt-5.rst>`_
 
 Bench runs that changed the design:
 
