@@ -56,7 +56,6 @@ The top, run top-route-7, unless named:
 - the ECO stage does not time the design again after its swaps; sign-off judges them.
 - the Gray-bus hold at FF uses `set_min_delay 0` in place of the false-path hold; the specification gives no hold limit for it.
 - acceptance runs one seed per ppm value and one partition at the full 180 ns of lane skew (`runs/acceptance-1.rst`).
-- CI took 39 min on a clean clone of commit ed0ff4d with the release run beside it (15 passed, 0 failed), against a 20 min target. The partition flow (8 min), the top's early check (11 min) and the mutant runs take most of it.
 - `make handoff` builds from signed-off runs only, so it has not built the top's views.
 - The partition's constraints (`flow/dsk_part/dsk_part.sdc`) still carry run history in their comments; their content keys the partition's stages, so they change with the next partition run.
 
@@ -126,18 +125,17 @@ The test command is `make ci`.
 | `make handoff` | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and SDC of both levels with a manifest (`build/handoff`), from signed-off runs only |
 | `scripts/latency.sh` | the latency to beat 1 and the DR-1 and DR-7 probes, on the top's workload |
 
-`make ci` runs, in order:
+`make ci` runs the quick checks first, then two lanes side by side. A lane that ends early fails the run.
 
-- `signoff lock` (the project's copy of the locked limits);
-- the reference model's self-test and the four-state check;
-- the proof that each register pair that synthesis merged is equal in the RTL (`scripts/merged_registers.sh`, Yosys induction);
-- `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` on both levels;
-- the partition flow through global placement, with the project's floorplan and scan check and `signoff run --early` on the placed database;
-- the top's synthesis and global placement against views of the placed partition, and `signoff run --early` on it;
-- the top's floorplan and scan check on that global placement, and the same check seen to fail on a faulty copy (`top_floorplan_bad`);
-- the ECO wire comparison on small DEF files: the same file passes, and a moved wire, a lost net, an unrouted and a truncated file fail (`eco_wires_cases`).
+- quick checks: `signoff lock` (the project's copy of the locked limits); the reference model's self-test and the four-state check; the proof that each register pair that synthesis merged is equal in the RTL (`scripts/merged_registers.sh`, Yosys induction);
+- simulation lane: `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` on both levels;
+- layout lane, in order:
+  - the partition flow through global placement, with the project's floorplan and scan check and `signoff run --early` on the placed database;
+  - the top's synthesis and global placement against views of the placed partition, and `signoff run --early` on it;
+  - the top's floorplan and scan check on that global placement, and the same check seen to fail on a faulty copy (`top_floorplan_bad`);
+  - the ECO wire comparison on small DEF files: the same file passes, and a moved wire, a lost net, an unrouted and a truncated file fail (`eco_wires_cases`).
 
-`make ci` took 43 min 46 s on this machine (15 cores) on a clean clone of commit 0332700, with the release run's top beside it (15 passed, 0 failed). On a clean clone of commit 9bfce3f, with nothing else running, it took 37 min 28 s (15 passed, 0 failed). The target is 20 minutes.
+`make ci` took 20 min 10 s on this machine (15 cores) on a clean clone of commit 41b229c, with the release run's top beside it (15 passed, 0 failed). The simulation lane took 18 min 35 s and the layout lane 19 min 54 s. The target is 20 minutes.
 
 Builds go to `build/`.
 A stage is redone when the content of its inputs changes.
