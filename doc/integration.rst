@@ -273,8 +273,9 @@ Reset
   +235.8 ps into ``u_part3``'s lane synchronisers).
 - In ``shift`` the tester holds ``rst_n`` for 40% of the scan period against ``scan_clk``,
   and sign-off checks recovery and removal.
-- In run top-route-7, removal of ``rst_n`` into ``u_reg_reset_sync`` misses by 37.0 ps in
-  ``shift`` at SS (open in ``signoff/pending``).
+- Removal of ``rst_n`` into ``u_reg_reset_sync`` in ``shift``: +33.6 ps at SS in run
+  top-route-8. The register tree's delay cells slow down more at SS than the core tree that
+  ``rst_n``'s input delay counts from, so the flow mends this removal at the slow corner.
 - A lane clock may be stopped while ``rst_n`` is low, for example while its CDR has not
   locked. That lane joins when its clock starts, and the others need no second reset.
 - The register port answers nothing until the core's reset release is seen on ``reg_clk``.

@@ -316,6 +316,28 @@ estimated from placement. Area is the standard-cell area without macros.
      - not routed
      - not read
      - `Far-fed leaves, removal at the slow corner and a second slew repair <top-grt-5.rst>`_
+   * - part-route-8
+     - 143a2c5
+     - dsk_part
+     - whole sign-off, the partition step of the release run; SIGNOFF PASS
+     - +59.3
+     - 0
+     - +7.9
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 3,340.1
+     - `Partition of the release run of commit 143a2c5 <part-route-8.rst>`_
+   * - top-route-8
+     - 143a2c5 (sign-off at 2d1704d, no stage input changed)
+     - dsk_top
+     - whole sign-off: FAIL on record alone (stale figures); PASS in the --record run on the same layout
+     - +25.0
+     - 0
+     - +10.8 func and shift FF; removal +33.6 shift SS
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 4,558.0
+     - `Top of the release run of commit 143a2c5 <top-route-8.rst>`_
 
 Bench runs that changed the design:
 

@@ -9,7 +9,7 @@ The design has two levels:
 - `dsk_part`, the instance partition, hardened once and placed four times. It holds four lane front-ends, four two-clock 128x64 lane buffers and the core-side deskew.
 - `dsk_top`, the top, an L with the FEC decoder in its notch. It holds the four partitions, eight 64x256 instance buffers, framing, overhead capture and the register block.
 
-![dsk_top routed, run top-route-7 (make signoff, commit ed0ff4d), drawn by make pictures with M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
+![dsk_top routed, run top-route-8 (make signoff, commit 143a2c5), drawn by make pictures with M1, M2, M8 and M9 left out](runs/dsk_top/final.png)
 
 The routed partition of the same run is in `runs/dsk_part/final.png`.
 Both pictures were drawn with the commands of `make pictures` on this run's databases.
@@ -18,45 +18,43 @@ The documents are in `doc/`: the specification (`spec.rst`), the interface (`int
 
 ## Status
 
-The design is not signed off, and release 1.0 is not made.
-The figures below come from one run of the sign-off on 2026-12-23 (runs part-route-7 and top-route-7):
+Both levels read SIGNOFF PASS on the layouts of one release run. `make signoff`'s own run of the top failed on `record` alone, whose figures were those of the run before. One project check fails: flat core clock skew and insertion at SS. Release 1.0 is not made.
 
-- `make signoff` on a clean checkout of commit ed0ff4d with an empty build folder, 8 threads, from 12:32;
-- the checkout moved to commit 446c9c3 at 16:27, after the top's sign-off and before the project's checks; that commit changes only `signoff/pending` and a run record, which no stage or check reads;
-- after the run, `signoff/pending` was brought to its result (commit 446c9c3), and `signoff run signoff/dsk_top.toml --only slack,electrical,clocks,placement,record --record` on the same layout renewed the top's cell area, setup and hold in `runs/signoff.csv`; its verdict is SIGNOFF PARTIAL with `slack`, `electrical` and `clocks` open, each on its pending rows. The top's wire length and power in that file stay from run top-route-6, and the partition's rows from run part-route-6 (its `record` check passed).
+The figures below come from one release run on 2026-12-23 (runs part-route-8 and top-route-8):
 
-Its records are `runs/part-route-7.rst` and `runs/top-route-7.rst`.
+- `make part-signoff` on a clean checkout of commit 9848b9c with an empty build folder, 8 threads, from 18:13: SIGNOFF PASS at 19:19;
+- the checkout moved to commit 143a2c5, which changes only the top's flow files; the partition's sign-off ran again there (SIGNOFF PASS), and `make top-final` ran from 19:09 to 21:19;
+- the checkout moved to commit 2d1704d, which changes no stage input (`signoff/pending`, CI, README, run records); `make top-signoff` found every stage unchanged and ran the top's sign-off from 21:27 to 22:22, and `scripts/signoff_checks.sh` followed. These are the steps of `make signoff` in its order;
+- `signoff run signoff/dsk_top.toml --record` ran beside it on the same layout, from a second clone at commit 2d1704d, and wrote `runs/signoff.csv`.
+
+Its records are `runs/part-route-8.rst` and `runs/top-route-8.rst`.
 The project's checks of this run are listed in `runs/signoff-checks-excerpt.txt`.
 
-- `dsk_part`: **SIGNOFF PASS**, 29 checks passed, 5 not applicable (run part-route-7).
-- `dsk_top`: **SIGNOFF FAIL**, 26 checks passed; `slack` (one removal check in shift), `electrical` (slew at two pins) and `record` failed; `clocks` open (port skew) (run top-route-7). The record run with the new pending list reads `slack` and `electrical` open.
-- The project's own checks of the same run (`scripts/signoff_checks.sh`): 10 passed (scan flush of both levels, four-state, Gray-bus report, IR sum, ECO wires, hold gap, partition reports, top reports, top floorplan); `flat_timing` failed (`runs/signoff-checks-excerpt.txt`).
+- `dsk_part`: **SIGNOFF PASS**, 29 checks passed, 5 not applicable (run part-route-8).
+- `dsk_top`, `make top-signoff`: **SIGNOFF FAIL**, 29 checks passed; `record` failed: `runs/signoff.csv` held run top-route-7's hold figure (-37.0 ps), and this run's +10.8 ps lies 47.7 ps from it against a 20 ps bound.
+- `dsk_top`, `signoff run --record` on the same layout: **SIGNOFF PASS**, 29 checks passed, 5 not applicable (`record` among them, since the run writes the figures).
+- The project's own checks (`scripts/signoff_checks.sh`): 10 passed (scan flush of both levels, four-state, Gray-bus report, IR sum, ECO wires, hold gap, partition reports, top reports, top floorplan); `flat_timing` failed on core clock skew and insertion at SS (`runs/signoff-checks-excerpt.txt`).
 
 ### What the run closed
 
-- Hold at FF in func and shift at the top: +11.8 ps and +10.3 ps (run top-route-6: -7.4 ps on one scan link).
-  - The clock-tree stage moves a register far from its leaf buffer to the nearest other leaf in reach (55 registers). A leaf copy takes the feed of the leaf buffer nearest to it. No copy hangs on a far parent.
-  - The hold repair margin is 15 ps, from the 14.4 ps gap of `make hold-gap` on run top-route-6.
-- Flat hold at FF from the partitions into the top: met (run top-route-6: -11.1 ps on 26 endpoints). The partition's views read the SPEF after the constraints; their FF clock-to-output arcs moved 6 to 8 ps towards flat timing (`runs/part-views-1.rst`).
-- Setup at SS: +12.3 ps at the top (run top-route-6: +3.5 ps), +70.2 ps in the partition.
-- The final report renames no net: the channel buffers' nets are named with `_net` from the start.
-- `make hold-gap` passes: the top's largest gap is 13.6 ps against its 15 ps margin, the partition's 10.7 ps against 12 ps.
-- `make eco-wires` passes: all 33,672 nets of the top keep their wires through the ECO stage (run top-route-6 failed on the 239 renamed nets).
-- Gray-bus report and IR sum pass (see the table).
+- Removal of `rst_n` into `u_reg_reset_sync` in shift at SS: +33.6 ps (run top-route-7: -37.0 ps). The hold mend takes a register's RESETN pin, and mends it at the slow corner after the tree and after global routing.
+- Slew: worst 287.1 ps at SS against 320 ps (run top-route-7: 405.1 ps). A second slew repair runs after the global-route stage's timing and hold repairs (16 nets buffered).
+- Core clock port skew: 31.7 ps at SS, 27.2 ps TT, 24.6 ps FF; 0 of 524 port registers over 50 ps (run top-route-7: 60.1 ps, 24 over). A leaf buffer fed over more than 60 um takes a nearer feed net of its depth (5 leaves).
+- Flat timing at FF (skew 97.1 ps) and in shift at SS (removal met) now pass.
+- Setup at SS: +25.0 ps at the top (run top-route-7: +12.3 ps), +59.3 ps in the partition. Hold at FF: +10.8 ps at the top, +7.9 ps in the partition.
+- `make hold-gap`: largest gap 10.3 ps at both levels, against margins of 15 ps (top) and 12 ps (partition).
+- `make eco-wires`: all 33,152 nets of the top keep their wires through the ECO stage.
+- CI runs in two lanes side by side: 20 min 10 s (was 39 min).
 
 ### Open
 
-The top, run top-route-7, unless named:
-
-- core clock port skew: 24 of 524 port registers more than 50 ps from the mean, worst `u_buffer2/fec_data[83]` 60.1 ps after it at SS (54.9 ps TT, 51.7 ps FF; run top-route-6: 89.4 ps). Its leaf buffer `clkbuf_leaf_218_core_clock` stands by the notch; its parent stands 94 um west, across the SRAM column. The fec registers need a subtree of their own.
-- slew at SS: `u_buffer3/_3281_/A` 405.1 ps and `place13471/A` 322.4 ps against 320 ps (TT and FF: the first pin). Their wire buffers stand 241 um and 166 um from their loads, after the legaliser's moves of up to 592 rows behind the global-route repairs.
-- removal in shift at SS: `rst_n` into `u_reg_reset_sync` stage1 and stage2, -37.0 ps. The flow's reset hold step skips these RESETN pins (FLW-0943), and the stock repair keeps off `rst_n`'s wire.
-- flat timing (`make flat-timing` in the same run): func SS core clock skew across levels 113.7 ps against 100 ps and insertion 641.3 ps against 600 ps (run top-route-6: 125.9 and 658.9 ps), set by the top's own registers (481.4 to 595.1 ps); func FF skew 104.2 ps; shift SS the same removal miss as sign-off, -35.5 ps. Setup passes flat (+12.3 ps). Hold passes at FF in both modes.
-- the partition's clock-tree stage gave a different database from the same inputs at the same 8 threads (run part-route-7); its cause was not traced.
-- the ECO stage does not time the design again after its swaps; sign-off judges them.
-- the Gray-bus hold at FF uses `set_min_delay 0` in place of the false-path hold; the specification gives no hold limit for it.
-- acceptance runs one seed per ppm value and one partition at the full 180 ns of lane skew (`runs/acceptance-1.rst`).
-- `make handoff` builds from signed-off runs only, so it has not built the top's views.
+- Flat core clock at SS (`make flat-timing`, this run): skew across levels 106.7 ps against 100 ps, insertion 615.4 ps against 600 ps. The top's own registers set both ends, from 463.3 to 569.9 ps; each partition's registers spread over 11.5 ps. Three attempts on the top's tree have narrowed it (runs top-route-6, -7, -8: skew 125.9, 113.7, 106.7 ps). 23 leaf buffers stay fed over 60 um with no nearer feed of their depth; a cure needs another tree level there. It stays in `signoff/pending`.
+- `make signoff` has not yet given SIGNOFF PASS at the top in one run: its `record` check reads the committed `runs/signoff.csv`, which now holds this run's figures.
+- Release 1.0 and `make handoff`: the hand-off reads `build/signoff/dsk_top/report.json`, which is `make signoff`'s FAIL on `record`; no view of the top was built. `signoff run --release` needs nothing open.
+- The partition's clock-tree stage gives one of at least two databases from the same inputs at the same 8 threads (runs part-route-6 and part-route-8 give the same slack figures; part-route-7 differs); its cause was not traced.
+- The ECO stage does not time the design again after its swaps; sign-off judges them.
+- The Gray-bus hold at FF uses `set_min_delay 0` in place of the false-path hold; the specification gives no hold limit for it.
+- Acceptance runs one seed per ppm value and one partition at the full 180 ns of lane skew (`runs/acceptance-1.rst`).
 - The partition's constraints (`flow/dsk_part/dsk_part.sdc`) still carry run history in their comments; their content keys the partition's stages, so they change with the next partition run.
 
 `signoff/pending` lists each open sign-off item and each project-check miss with its figure.
@@ -65,20 +63,20 @@ The RTL is frozen from commit fa65f03 on; its last change is in commit edc96ef.
 
 ### Targets against the release run
 
-Figures from run part-route-7 and run top-route-7 (the sign-off run of commit ed0ff4d) unless the source says otherwise.
+Figures from run part-route-8 and run top-route-8 (the release run of commit 143a2c5) unless the source says otherwise.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition cells | estimate 25,000 (ceiling 50,000) | 26,398 synthesized, N_CMP 32 | signoff `synth_cells` |
-| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized; 29,732 cells placed and routed, with clock, hold and repair buffers | signoff `synth_cells`, `placed_cells` |
-| All levels | about 114,000 cells | 137,776 logic cells placed and routed | `make top-final-reports` |
-| SLVT share | at most 28% | partition 0.0%, top 7.7%, all levels 1.7% | `make top-final-reports` |
+| Top cells | estimate 14,000 (ceiling 28,000) | 20,473 synthesized; 29,212 cells placed and routed, with clock, hold and repair buffers | signoff `synth_cells`, `placed_cells` |
+| All levels | about 114,000 cells | 137,248 logic cells placed and routed | `make top-final-reports` |
+| SLVT share | at most 28% | partition 0.0%, top 7.8%, all levels 1.7% | `make top-final-reports` |
 | Partition utilization | 48% | 48.9% routed (die 63.18 x 153.36 um) | `make part-route-reports` |
 | Outline goals | partition 9,770 um2, top 127,400 um2 | 9,689.3 um2 and 126,995 um2 | signoff `goals` |
 | Top channels | at most 12 um | 5.42 um between partitions, 10.80 um partition to SRAM; every channel within 12 um | `make top-final-reports` |
-| Partition setup and hold | not negative, both modes, SS/TT/FF | setup +70.2 ps, hold +5.0 ps | signoff `slack` |
-| Top setup and hold | not negative, both modes, SS/TT/FF | setup +12.3 ps; hold +11.8 ps func FF, +10.3 ps shift FF; removal -37.0 ps in shift at SS on `rst_n` (open) | signoff `slack` |
-| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | SS: skew 113.7 ps, insertion 641.3 ps; FF: skew 104.2 ps, insertion 454.2 ps (open) | `make flat-timing` |
+| Partition setup and hold | not negative, both modes, SS/TT/FF | setup +59.3 ps, hold +7.9 ps | signoff `slack` |
+| Top setup and hold | not negative, both modes, SS/TT/FF | setup +25.0 ps; hold +10.8 ps at FF in func and shift; removal +33.6 ps in shift at SS | signoff `slack` |
+| Core clock across levels | skew 100 ps, insertion 600 ps from the top pin | SS: skew 106.7 ps, insertion 615.4 ps (open); FF: skew 97.1 ps, insertion 434.8 ps | `make flat-timing` |
 | Lane clock skew and insertion | 80 ps, 350 ps from the partition pin | 35.0 to 36.9 ps and 147.2 to 151.9 ps at SS inside the partition (run part-route-5, the same layout); flat with the top, 36.9 ps and 143.3 ps | `make part-route-reports`; `make flat-timing` |
 | Throughput, partition | at least 111.7 Gb/s | 111.87 Gb/s | signoff `bench` |
 | Throughput, top | at least 447.0 Gb/s | 447.58 Gb/s | signoff `bench` |
@@ -87,16 +85,16 @@ Figures from run part-route-7 and run top-route-7 (the sign-off run of commit ed
 | Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 17 of 20; top 29 of 30, 15 of 20 | signoff `mutants` |
 | Coverage | 90% lines and branches | partition 99.0% and 98.7%, top 99.5% and 99.0% | signoff `coverage` |
 | Gray buses, partition | 200 ps spread, 800 ps to the first synchroniser | every crossing passes both bounds at SS, TT and FF | `make part-route-reports` (`crossings_routed.rpt`) |
-| Gray buses, flat, 16 lanes | 200 ps spread, 800 ps to the first synchroniser | 32 buses: SS worst spread 45.9 ps, delay 154.9 ps; FF worst spread 21.6 ps, delay 77.1 ps (`runs/dsk_top/gray_bus.rpt`) | `make gray-bus` |
-| Static IR drop | partition 1%, top 2%, sum 3% | VDD 0.976%, 1.539%, sum 2.515%; VSS 0.965%, 1.512%, sum 2.477% | `make ir-sum` |
-| Power | none | partition 35.1 mW, top 228.6 mW | signoff `power` |
+| Gray buses, flat, 16 lanes | 200 ps spread, 800 ps to the first synchroniser | 32 buses: SS worst spread 46.1 ps, delay 155.2 ps; FF worst spread 21.7 ps, delay 77.2 ps (`runs/dsk_top/gray_bus.rpt`) | `make gray-bus` |
+| Static IR drop | partition 1%, top 2%, sum 3% | VDD 0.975%, 1.509%, sum 2.485%; VSS 0.964%, 1.474%, sum 2.438% | `make ir-sum` |
+| Power | none | partition 35.1 mW, top 228.4 mW | signoff `power` |
 | DRC, LVS | clean | clean at both levels | signoff `drc`, `lvs` |
 | Gate-level simulation | every bench run | both levels, synthesized and final netlists, 4 starts a run | signoff `gatesim` |
 | Scan chains | every chain shifts | partition 8 chains; top 8 chains through all four partitions; 0 mismatches | `make scan-flush-part`, `make scan-flush-top` |
-| Top detailed routing | 0 violations | 0 violations, 59 min | `make top-final` |
-| Core clock port skew, top | 50 ps at the port registers | 60.1 ps at SS, 24 of 524 registers over (open) | signoff `clocks` |
-| Slew, top | 320 ps | 405.1 ps at SS on one pin, 322.4 ps on another (open) | signoff `electrical` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL (`slack`, `electrical`, `record`; `clocks` open) | signoff |
+| Top detailed routing | 0 violations | 0 violations, 62 min | `make top-final` |
+| Core clock port skew, top | 50 ps at the port registers | 31.7 ps at SS, 0 of 524 registers over | signoff `clocks` |
+| Slew, top | 320 ps | worst 287.1 ps at SS, 0 pins over | signoff `electrical` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top PASS in the `--record` run, FAIL on `record` alone in `make signoff`'s run | signoff |
 
 ## Build and test
 
