@@ -18,7 +18,7 @@ The documents are in `doc/`: the specification (`spec.rst`), the interface (`int
 
 ## Status
 
-Both levels read SIGNOFF PASS on the layouts of one release run. `make signoff`'s own run of the top failed on `record` alone, whose figures were those of the run before. One project check fails: flat core clock skew and insertion at SS. Release 1.0 is not made.
+The design is not signed off, and release 1.0 is not made. Both levels read SIGNOFF PASS on the layouts of one release run, but `make signoff`'s own run of the top failed on `record` alone, whose figures were those of the run before. One project check fails: flat core clock skew and insertion at SS.
 
 The figures below come from one release run on 2026-12-23 (runs part-route-8 and top-route-8):
 
