@@ -133,7 +133,7 @@ The test command is `make ci`.
   - the top's floorplan and scan check on that global placement, and the same check seen to fail on a faulty copy (`top_floorplan_bad`);
   - the ECO wire comparison on small DEF files: the same file passes, and a moved wire, a lost net, an unrouted and a truncated file fail (`eco_wires_cases`).
 
-`make ci` took 20 min 10 s on this machine (15 cores) on a clean clone of commit 41b229c, with the release run's top beside it (15 passed, 0 failed). The simulation lane took 18 min 35 s and the layout lane 19 min 54 s. The target is 20 minutes.
+`make ci` took 20 min 10 s on this machine (15 cores) on a clean clone of commit 41b229c, with the release run's top beside it (15 passed, 0 failed). The simulation lane took 18 min 35 s and the layout lane 19 min 54 s. On a clean clone of commit 7681198, with nothing else running, it took 19 min 23 s (15 passed, 0 failed). The target is 20 minutes.
 
 Builds go to `build/`.
 A stage is redone when the content of its inputs changes.
