@@ -200,7 +200,7 @@ at +100 ppm.
 Cell estimates
 --------------
 
-The architecture plans 25,000 cells per partition and 14,000 at the top. Our count by unit
+The architecture plans 25,000 cells per partition and 14,000 at the top. The count by unit
 (all estimates):
 
 .. list-table::

@@ -19,7 +19,7 @@ NOTCH_Y = 158.8
 # whole length, not at one point.
 PAD_POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
-# Where the grid's M9 straps of each net begin and end in y (6_final.odb of run top-route-3).
+# Where the grid's M9 straps of each net begin and end in y, in the top's 6_final.odb.
 # A pad point beyond a strap's end lies on no wire, and sign-off's ir check stops on it: the
 # top VDD pad's last point, at y = 634.4 um, stood past the VDD straps' end at 631.49 um.
 STRAP_SPAN = {"VDD": (3.39, 631.49), "VSS": (0.69, 634.19)}

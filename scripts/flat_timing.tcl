@@ -246,7 +246,7 @@ proc flat::under_instance {instance script} {
 # place the mode's clock stops at the cells that the unused pin reaches inside the partition.
 # Released alone, the pin let core_clk through the lane clock muxes' scan inputs in func: the
 # lane registers then counted as core_clk sinks at their lane clock's arrival, 100 ps from
-# the top pin (run top-route-2), and the core clock's skew across levels read 465 ps.
+# the top pin, and the core clock's skew across levels read 465 ps.
 proc flat::unused_pin_loads {instance pin_name} {
     set loads {}
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/$pin_name]] {

@@ -2,8 +2,8 @@
 # MERGED REGISTERS
 # Synthesis merges a register into another that has the same next state and reset. In the
 # top, it merged u_align.capture_read[0], the source of u_align.capture_col0, into
-# u_align.read_sof. Sign-off's rtl check named capture_col0 in run top-route-2, beside two
-# registers of the scan reorder fault; in run top-route-3, with that fault fixed, it passed.
+# u_align.read_sof. The merged register has no counterpart in the netlist, so its equality
+# with the kept one is proved here.
 # This script proves each merged pair equal in the RTL at every cycle from an all-zero
 # start, their reset value, by induction in Yosys.
 # Each line of PAIRS: RTL file, module, merged register, kept register.

@@ -112,11 +112,9 @@ set budgeted_inputs [get_ports {scan_in* lane_data*}]
 set held_outputs [get_ports {dsk_data* dsk_valid dsk_sof dsk_last sts_* scan_out*}]
 # The scan inputs and the lane data take a hold budget for the top's side. At the top, the
 # partition's scan_clk pin hangs on the core tree, and the first flop of a chain is clocked
-# up to 20 ps later than the partition's view gives against that pin (flat timing at FF, run
-# top-route-4). The first lane flops behind lane_data are clocked so too while shifting:
-# flat timing at FF in shift missed hold on them by up to 10.2 ps (runs part-route-5 and
-# top-route-5). The partition therefore holds these inputs 30 ps past its own clock's mean
-# arrival.
+# up to 20 ps later than the partition's view gives against that pin. The first lane flops
+# behind lane_data are clocked so too while shifting. The partition therefore holds these
+# inputs 30 ps past its own clock's mean arrival.
 set scan_hold_budget -30
 if {$shifting} {
     set outside [at_mean_arrival scan_clk]
