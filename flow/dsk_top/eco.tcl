@@ -1,9 +1,10 @@
 source $::env(TOP_FLOW_DIR)/clock_common.tcl
 
 # ECO ON THE ROUTED TOP
-# Runs before the fill cells, on the routed database. Two edits, which need no routing, since
+# Runs before the fill cells, on the routed database. Three edits, which need no routing, since
 # the flavours of a cell share footprint and pins and every wire stays as it is:
 # - slew by a faster flavour of the driver (RVT to LVT, LVT to SLVT), where hold leaves room;
+# - setup by a faster flavour of cells on an endpoint's worst path, where hold leaves room;
 # - hold by a slower flavour of the launching register (SLVT to LVT, LVT to RVT), where its
 #   setup leaves room.
 namespace eval top {
@@ -16,6 +17,12 @@ namespace eval top {
     # at SS (320 ps). A wire over an SRAM has no buffer on it, and its routed slew can
     # exceed the flow's estimate after global routing.
     variable slew_swap_above 290.0
+    # Setup slack at the slow corner that an endpoint's worst path reaches by swaps, ps. The
+    # routed wire of a long net reads slower at sign-off than in the global-route estimate,
+    # so a path can miss only after routing.
+    variable setup_margin 15.0
+    # Swaps on one endpoint's path at most
+    variable setup_swaps_per_path 8
 }
 
 # PARASITICS
@@ -211,10 +218,122 @@ proc top::swap_for_slew {} {
     return $swapped
 }
 
-# Slew first: a faster driver takes hold slack, which the hold swaps then see.
+# SETUP BY FASTER CELLS
+# The cells of a path that have a faster flavour, each with its stage delay in ps, slowest
+# first. A stage's delay is its output pin's arrival less the arrival of the point before it.
+proc top::path_stages {path} {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+            set inst_name [get_full_name [get_cells -of_objects $pin]]
+            set inst [find_inst $inst_name]
+            if {$inst ne "NULL" && [faster_master [[$inst getMaster] getName]] ne ""} {
+                lappend stages [list $inst_name [expr {$arrival - $previous}]]
+            }
+        }
+        set previous $arrival
+    }
+    return [lsort -real -decreasing -index 1 $stages]
+}
+
+proc top::find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+    }
+    return $inst
+}
+
+# The worst setup path to one endpoint at the slow corner, as {slack path}
+proc top::worst_setup_path {endpoint} {
+    set paths [find_timing_paths -path_delay max -corner slow -to $endpoint -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "eco: no setup path to $endpoint"
+    }
+    set path [lindex $paths 0]
+    return [list [get_property $path slack] $path]
+}
+
+# Each endpoint under the setup margin at the slow corner: cells of its worst path take their
+# faster flavour, the slowest stage first, until the path reaches the margin. A swap that
+# leaves the cell's hold under the hold margin at the fast corner is undone. Returns the names
+# of the swapped cells.
+proc top::swap_for_setup {} {
+    variable setup_margin
+    variable setup_swaps_per_path
+    variable swap_hold_margin
+    set swapped {}
+    # A path object lives only until the next search: the endpoints are read first.
+    set misses {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+            -group_path_count 10000 -endpoint_path_count 1] {
+        lappend misses [get_full_name [get_property $path endpoint]]
+    }
+    utl::info FLW 992 "eco: [llength $misses] endpoints under $setup_margin ps of setup at the slow corner."
+    foreach endpoint $misses {
+        lassign [worst_setup_path $endpoint] before path
+        set slack $before
+        set tried {}
+        set count 0
+        while {$slack < $setup_margin && $count < $setup_swaps_per_path} {
+            set candidate ""
+            foreach stage [path_stages $path] {
+                if {[lindex $stage 0] ni $tried} {
+                    set candidate [lindex $stage 0]
+                    break
+                }
+            }
+            if {$candidate eq ""} {
+                break
+            }
+            lappend tried $candidate
+            set inst [find_inst $candidate]
+            set old [[$inst getMaster] getName]
+            set faster [faster_master $old]
+            set master [[ord::get_db] findMaster $faster]
+            if {$master eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $master
+            set hold [cell_hold_slack $candidate]
+            if {$hold < $swap_hold_margin} {
+                $inst swapMaster [[ord::get_db] findMaster $old]
+                continue
+            }
+            incr count
+            lappend swapped $candidate
+            lassign [worst_setup_path $endpoint] slack path
+        }
+        set verdict [expr {$slack < $setup_margin ? "under the margin" : "met"}]
+        utl::info FLW 993 [format "eco: setup at %s: %.1f ps to %.1f ps by %d swaps, %s." \
+            $endpoint $before $slack $count $verdict]
+    }
+    utl::info FLW 994 "eco: [llength $swapped] cells swapped to a faster flavour for setup."
+    return $swapped
+}
+
+# The flow's constraints give the 32 local_value registers 60 ps more setup uncertainty than
+# sign-off's modes, as a guard band for the global-route estimate on their long wires. This
+# stage reads extracted parasitics, so the clock's own uncertainty applies to them here.
+proc top::drop_estimate_guard_band {} {
+    set pins [get_pins u_reg_file.local_value*/CLK]
+    if {[llength $pins] != 32} {
+        error "eco: [llength $pins] local_value clock pins, not 32"
+    }
+    unset_clock_uncertainty -setup $pins
+}
+
+# Slew first: a faster driver takes hold slack, which the setup and hold swaps then see.
+# Setup before hold: a register slowed for hold keeps the setup reserve.
 proc top::routed_eco {} {
     read_routed_parasitics
+    drop_estimate_guard_band
     swap_for_slew
+    swap_for_setup
     swap_for_hold
 }
 
