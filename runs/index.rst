@@ -338,6 +338,28 @@ estimated from placement. Area is the standard-cell area without macros.
      - 0 (router); sign-off DRC clean
      - 4,558.0
      - `Top of the release run of commit 143a2c5 <top-route-8.rst>`_
+   * - part-route-9
+     - a31c629
+     - dsk_part
+     - whole sign-off, the partition step of make signoff; SIGNOFF PASS
+     - +69.9
+     - 0
+     - +5.9 shift FF, +7.5 func FF
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 3,340.2
+     - `Partition of the release run of commit a31c629 <part-route-9.rst>`_
+   * - top-route-9
+     - a31c629
+     - dsk_top
+     - sign-off stopped after slack failed: setup at SS on u_reg_file.local_value[5]
+     - -12.5
+     - -12.5
+     - passed (the stopped run kept no figure)
+     - 0
+     - 0 (router); drc not run
+     - not read
+     - `Top of the release run of commit a31c629 <top-route-9.rst>`_
 
 Bench runs that changed the design:
 

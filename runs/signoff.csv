@@ -14,16 +14,16 @@ dsk_part,synth_cells,26398
 dsk_part,timed_endpoints,10904
 dsk_part,wire_length_um,134157
 dsk_top,bench_out_gbps,447.578
-dsk_top,cell_area_um2,4558.01
+dsk_top,cell_area_um2,4587.06
 dsk_top,core_area_um2,126083
 dsk_top,die_area_um2,126995
 dsk_top,excepted_endpoints,242
 dsk_top,exceptions,30
-dsk_top,hold_slack_ns,0.010757
+dsk_top,hold_slack_ns,0.000845
 dsk_top,max_delays_ns,1.3
 dsk_top,period_ns,1
-dsk_top,power_mw,228.372
-dsk_top,setup_slack_ns,0.024973
+dsk_top,power_mw,228.369
+dsk_top,setup_slack_ns,0.016894
 dsk_top,synth_cells,20473
 dsk_top,timed_endpoints,30290
-dsk_top,wire_length_um,596718
+dsk_top,wire_length_um,598262
