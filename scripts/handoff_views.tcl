@@ -78,6 +78,12 @@ foreach path [report::required_env DSK_SDC] {
 rename ::set_driving_cell ""
 rename ::handoff_set_driving_cell ::set_driving_cell
 
+# The SDC sets variables of its own at global level (name among them), so the view's settings
+# are read again.
+set view [report::required_env DSK_VIEW]
+set folder [report::required_env DSK_VIEWS]
+set name [report::required_env DSK_NAME]
+
 # PARASITICS
 # Sign-off's extraction of this corner, which it names CORNER.spef. It is read after the
 # constraints: read before them, the partition's FF view came out 6 to 7 ps slower than
