@@ -20,9 +20,9 @@ run_name=$1
 log=$2
 root=$(pwd -P)
 
-PART_UTIL=build/dsk_part/reports/project/base/utilization_routed.rpt
-TOP_CELLS=build/reports/dsk_top_final/top_cells_final.rpt
-TOP_CHANNELS=build/reports/dsk_top_final/top_channels_final.rpt
+PART_UTIL=build/dsk_part/reports/project/base/utilization_final.rpt
+TOP_CELLS=build/dsk_top/reports/asap7/dsk_top/base/top_cells_final.rpt
+TOP_CHANNELS=build/dsk_top/reports/asap7/dsk_top/base/top_channels_final.rpt
 
 # A missing input stops the script: an excerpt is never written from part of its sources.
 require_file() {
