@@ -55,10 +55,12 @@ signoff_lines() {
     ' "$log"
 }
 
+# The SIGNOFF CHECKS heading and its indented lines, one a check
 check_summary() {
     awk '
-        /^SIGNOFF CHECKS$/ { inside = 1 }
-        inside { print }
+        /^SIGNOFF CHECKS$/ { inside = 1; print; next }
+        inside && /^  / { print; next }
+        inside { exit }
     ' "$log"
 }
 
