@@ -7,8 +7,8 @@ plan or the specification. A state stays open until the named test or run has pa
 
 The states come from the partition bench at commit 243a06d, the top bench and the probe at
 commit 7f494f5, and the partition's sign-off at commit 5befc77. The layout states of DR-7
-and DR-8 come from runs part-route-8 and top-route-8, the partition and the top of the
-release run of commit 143a2c5 (``runs/top-route-8.rst``).
+and DR-8 come from runs part-route-9 and top-route-10, the ``make signoff`` at commit
+1afa0bb that release 1.0 reports (``runs/top-route-10.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +92,9 @@ release run of commit 143a2c5 (``runs/top-route-8.rst``).
      - passed in simulation. Routed partition: every crossing into a synchroniser, the
        eight Gray buses among them, passes both bounds at SS, TT and FF
        (``scripts/crossing_report.tcl``, run part-route-5). The per-lane report of all 16
-       lanes from flat timing of the routed top (``make gray-bus``, run top-route-8)
-       passes both bounds at SS and FF on all 32 buses: worst spread 46.1 ps and worst
-       delay 155.2 ps at SS, worst spread 21.7 ps at FF (``runs/dsk_top/gray_bus.rpt``).
+       lanes from flat timing of the routed top (``make gray-bus``, run top-route-10)
+       passes both bounds at SS and FF on all 32 buses: worst spread 45.8 ps and worst
+       delay 154.9 ps at SS, worst spread 21.5 ps at FF (``runs/dsk_top/gray_bus.rpt``).
    * - DR-8
      - Each level took the whole 3% of IR drop. The drops add, so a partition at 2.5%
        inside a top at 2.5% leaves its cells 5% down.
@@ -102,8 +102,8 @@ release run of commit 143a2c5 (``runs/top-route-8.rst``).
      - 1% inside a partition and 2% at the top, in the locked limits, with the sum in the
        project's report. The top is fed at stated points on its M9 straps.
      - signoff ``ir`` at each level and the project's sum
-     - passed: partition VDD 0.975% and VSS 0.964% (run part-route-8), top VDD 1.509%
-       and VSS 1.474% (run top-route-8), sum VDD 2.485% and VSS 2.438% (``make ir-sum`` in
+     - passed: partition VDD 0.976% and VSS 0.965% (run part-route-9), top VDD 1.509%
+       and VSS 1.426% (run top-route-10), sum VDD 2.485% and VSS 2.390% (``make ir-sum`` in
        the same run).
    * - DR-9
      - Four 33.6 um lane buffers take 134.4 um of the 138 um east edge. 132 pins need at

@@ -7,9 +7,9 @@ placed copies of the partition ``dsk_part``, eight ``fakeram7_64x256`` and sixte
 streams into the decoder that sits in its notch. Its ports and registers are specified in
 the interface description, and the plan derives the outline and budgets given here.
 
-A measured figure names its run. Most figures come from runs part-route-5 and top-route-5,
-one ``make signoff`` on a clean checkout of commit 57ba4d4. A figure still marked "the
-closing run replaces it" comes from an earlier run.
+A measured figure names its run. The clock, IR, power and scan-flush figures come from
+runs part-route-9 and top-route-10, the ``make signoff`` at commit 1afa0bb that release 1.0
+reports. Other figures name an earlier run.
 
 Outline
 -------
@@ -132,8 +132,8 @@ Clocks
 ------
 
 Each clock is defined at its port. The table gives the tree that the block has behind each
-pin, from the flat timing of the whole hierarchy (``make flat-timing``, commit 84121c7, on
-runs top-route-5 and part-route-5, the release run of commit 57ba4d4).
+pin, from the flat timing of the whole hierarchy (``make flat-timing`` in ``make signoff`` at
+commit 1afa0bb, on runs part-route-9 and top-route-10, the layouts of release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -145,13 +145,13 @@ runs top-route-5 and part-route-5, the release run of commit 57ba4d4).
    * - ``core_clk``
      - the top's clock mux and core tree: 5,612 top registers, the 8 SRAMs, and the four
        partitions' ``core_clk`` pins, each with the partition's own mux and tree
-     - 596.2 ps at SS, 420.6 ps at FF, from the pin (limit 600 ps)
-     - 100.4 ps at SS (over the limit), 91.9 ps at FF, over the registers of both levels
+     - 620.8 ps at SS (over the limit), 436.9 ps at FF, from the pin (limit 600 ps)
+     - 108.9 ps at SS (over the limit), 99.7 ps at FF, over the registers of both levels
        (limit 100 ps)
    * - ``lane_clk<k>``
-     - a wire at the top (up to 10.4 ps at SS), then the partition's clock mux and lane tree
-     - 143.4 ps at SS and 84.0 ps at FF at worst, from the partition pin (limit 350 ps)
-     - 36.9 ps at SS and 23.5 ps at FF at worst (limit 80 ps)
+     - a wire at the top (up to 10.6 ps at SS), then the partition's clock mux and lane tree
+     - 143.1 ps at SS and 83.6 ps at FF at worst, from the partition pin (limit 350 ps)
+     - 36.9 ps at SS and 23.7 ps at FF at worst (limit 80 ps)
    * - ``reg_clk``
      - the top's clock mux and register tree, over the register block in the foot
      - no committed figure
@@ -163,8 +163,8 @@ runs top-route-5 and part-route-5, the release run of commit 57ba4d4).
      - no figure of its own committed
 
 - The block's port budgets count from the mean arrival of each clock at the top's registers
-  (the sign-off convention). At SS, ``core_clk`` reaches the top's registers at 491.5 ps on
-  average (run top-route-4; the closing run replaces it). The chip clock tree therefore
+  (the sign-off convention). At SS, ``core_clk`` reaches the top's registers at 494.8 ps on
+  average (flat timing, run top-route-10). The chip clock tree therefore
   clocks the FEC decoder's capture flops at the ``core_clk`` pin's arrival plus that mean.
 - ``lane_data<k>`` is timed against the edge of ``lane_clk<k>`` at the pin, because the
   SerDes forwards the clock with the data. The chip has no tree to balance against the
@@ -175,9 +175,8 @@ runs top-route-5 and part-route-5, the release run of commit 57ba4d4).
   ``reg_clk`` is committed.
 - Inside the hierarchy, the top feeds each partition's ``core_clk`` pin by a wire of its own
   and brings the pin to the top registers' mean arrival less the partition's insertion from
-  its timing view (169.9 ps at SS in run top-route-5). In flat timing the partitions'
-  registers were 28.4 ps after the top's on average at SS, and 12.1 ps at FF (run
-  top-route-5).
+  its timing view. In flat timing the partitions' registers are 33.7 ps after the top's on
+  average at SS, and 15.0 ps at FF (run top-route-10).
 - The rates are in the specification (Clocks and rates): ``core_clk`` 1.0 GHz,
   ``lane_clk<k>`` 437 MHz +/-100 ppm, ``reg_clk`` 200 MHz, ``scan_clk`` 100 MHz.
 
@@ -274,7 +273,9 @@ Reset
 - In ``shift`` the tester holds ``rst_n`` for 40% of the scan period against ``scan_clk``,
   and sign-off checks recovery and removal.
 - Removal of ``rst_n`` into ``u_reg_reset_sync`` in ``shift``: +33.6 ps at SS in run
-  top-route-8. The register tree's delay cells slow down more at SS than the core tree that
+  top-route-8. In run top-route-10 sign-off reads every removal and hold check met, and
+  flat timing in ``shift`` at SS reads +12.7 ps of hold on ``rst_n`` into ``u_part0``'s
+  reset synchroniser. The register tree's delay cells slow down more at SS than the core tree that
   ``rst_n``'s input delay counts from, so the flow mends this removal at the slow corner.
 - A lane clock may be stopped while ``rst_n`` is low, for example while its CDR has not
   locked. That lane joins when its clock starts, and the others need no second reset.
@@ -294,7 +295,11 @@ Scan
 - Inputs and outputs have 40% of the scan period each way (4.0 ns).
 - The chains held 1,571 to 2,275 flops in run top-route-3. A load of the longest chain takes
   2,275 cycles, 22.75 us at 100 MHz. ``make scan-flush-top`` shifted every chain of the
-  routed netlists of run top-route-5 with 0 mismatches.
+  routed netlists of run top-route-10 with 0 mismatches.
+- Shift hold at FF is open. Flat timing of run top-route-10 reads -14.8 ps on 58 paths from
+  ``scan_in[4]`` and ``lane_data0`` to ``lane_data3`` into ``u_part0``'s first flops. The
+  top's sign-off reads the same paths at +0.8 ps at the partition pin, against the
+  partition's 30 ps hold budget.
 
 Power
 -----
@@ -334,16 +339,16 @@ Power
      - Top (limit 2%)
      - Sum (limit 3%)
    * - ``VDD``
-     - 0.975%
+     - 0.976%
      - 1.509%
      - 2.485%
    * - ``VSS``
-     - 0.964%
-     - 1.345%
-     - 2.310%
+     - 0.965%
+     - 1.426%
+     - 2.390%
 
-The partition's drop is from run part-route-5, the top's from run top-route-5, and the sum
-from ``make ir-sum`` in the same ``make signoff`` (commit 57ba4d4).
+The partition's drop is from run part-route-9, the top's from run top-route-10, and the sum
+from ``make ir-sum`` in the same ``make signoff`` (commit 1afa0bb).
 
 SRAM power estimates
 ~~~~~~~~~~~~~~~~~~~~
@@ -367,10 +372,11 @@ requirements to each instance:
      - 8
      - 48 mW
 
-- Sign-off gives 35.1 mW for a partition, 12 mW of it in lane buffers (run part-route-4).
-- It gives 228.1 mW for the top, which counts each partition at its own run's figure and
-  each SRAM at its estimate (run top-route-4). Both figures are estimates, and the closing
-  run replaces them.
+- Sign-off gives 35.1 mW for a partition at TT, 28.0 mW of it in its macros, the lane
+  buffers (run part-route-9).
+- It gives 228.4 mW for the top at TT, 211.1 mW of it in macros: the four partitions at
+  their own run's figure and each SRAM at its estimate (run top-route-10). Both figures are
+  estimates on the SRAMs' typical models.
 
 Figures that rest on the SRAM models
 ------------------------------------

@@ -360,6 +360,17 @@ estimated from placement. Area is the standard-cell area without macros.
      - 0 (router); drc not run
      - not read
      - `Top of the release run of commit a31c629 <top-route-9.rst>`_
+   * - top-route-10
+     - b096319 (make signoff at 1afa0bb, no stage input changed)
+     - dsk_top
+     - whole sign-off in make signoff: SIGNOFF PASS; release 1.0
+     - +16.9
+     - 0
+     - +0.8 shift FF, +11.7 func FF
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 4,587.1
+     - `Top of the release run: ECO setup swaps <top-route-10.rst>`_
 
 Bench runs that changed the design:
 

@@ -6,6 +6,10 @@ started 2026-12-24 00:04. The partition's stages ran from 00:04 to 00:26, and it
 gave SIGNOFF PASS at 00:36. The top's part is run top-route-9, and, after the ECO change,
 run top-route-10.
 
+``make signoff`` ran again at commit 1afa0bb in the same checkout and build folder (run
+top-route-10). It found the partition's stages unchanged, and its sign-off of this layout
+ran from 02:51 to 03:00: SIGNOFF PASS, with the same figures and ``record`` met.
+
 Change against run part-route-8
 -------------------------------
 
