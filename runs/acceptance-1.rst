@@ -552,6 +552,10 @@ What ran where, and what was not run
   top's sign-off configuration, ran as their RTL (sign-off's rule for such a macro).
   Those runs carry the bench's own overflow checks, not the probe, so they give no peak
   fill.
+- Sign-off's ``gatesim`` check of run top-route-10 (``make signoff`` at commit 1afa0bb,
+  release 1.0) ran ``test=workload`` and ``test=workload_slow`` again on the synthesized and
+  the final routed netlist of the top. Each passed from three random starts and from all
+  ones, under the same conditions as above.
 - The probe reads RTL names, so it cannot run on a netlist. A netlist run would carry only
   the bench's own register checks of overflow, not the peak fill.
 - Each run carries the full 180 ns of lane skew in one partition. A run with 180 ns in every
