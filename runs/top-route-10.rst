@@ -39,7 +39,7 @@ Stages up to detailed routing are run top-route-9's. The ECO stage of this run:
      u_align.column[5] D: 3.5 ps to 16.9 ps by 1 swap
      u_reg_file.local_value[4] D: 8.0 ps to 22.5 ps by 2 swaps
    hold: 7 registers swapped to a slower flavour (FLW-0967); 297 endpoints within the
-     10 ps margin take no swap (FLW-0965), most of them paths from a port
+     10 ps margin take no swap (FLW-0965), 292 of them paths from a port
 
 Sign-off
 --------

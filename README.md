@@ -58,8 +58,8 @@ The records are `runs/part-route-9.rst`, `runs/top-route-9.rst` and `runs/top-ro
 - Flat core clock at SS (`make flat-timing`): skew 108.9 ps, insertion 620.8 ps. The top's own registers set both ends, from 466.7 to 575.6 ps; each partition's registers spread over 11.5 ps. Three attempts on the top's tree narrowed it (runs top-route-6, -7, -8: skew 125.9, 113.7, 106.7 ps); this run's tree reads 108.9 ps. 36 leaf buffers stay fed over 60 um with no nearer feed of their depth; a cure needs another tree level there.
 - Flat hold in shift at FF: -14.8 ps on 58 endpoints, `scan_in[4]` and `lane_data0` to `lane_data3` into `u_part0`'s first flops. The top's sign-off reads the same paths at +0.8 ps against the partition's 30 ps hold budget, so flat timing reads them 15.6 ps worse than the view. The flow's hold repair left them at global routing (RSZ-0064). One BUFx2 stands between each port and the pin, and the ECO's flavour swaps cannot add 15 ps. A cure is a larger hold budget on the partition's scan and lane inputs, or delay cells in an ECO with routing. Run top-route-8 passed at +2.6 ps.
 - Thin margins of this run: hold +0.8 ps at the top's sign-off (shift, FF) and +5.9 ps in the partition (shift, FF); flat core clock skew at FF 99.7 ps against 100 ps.
-- The partition's clock-tree stage gives one of at least two databases from the same inputs at the same 8 threads (setup +59.3 ps in run part-route-8, +69.9 ps in runs part-route-7 and -9); its cause was not traced.
-- The ECO stage's slew and hold swaps do not time the design again after each swap; its setup swaps do. Sign-off judges all of them. 297 hold endpoints within its 10 ps margin took no swap, most of them paths from a port.
+- The partition's clock-tree stage gives one of at least two databases from the same inputs at the same 8 threads (setup +59.3 ps in run part-route-8, +70.2 ps in run part-route-7, +69.9 ps in run part-route-9); its cause was not traced.
+- The ECO stage reads its hold misses once, before its hold swaps, and reports no timing after its last swap; sign-off judges the result. 297 hold endpoints within its 10 ps margin took no swap; 292 of them start at a port, where the stage has no register to swap.
 - The Gray-bus hold at FF uses `set_min_delay 0` in place of the false-path hold; the specification gives no hold limit for it.
 - Acceptance runs one seed per ppm value and one partition at the full 180 ns of lane skew (`runs/acceptance-1.rst`).
 - Mutants that survive: partition 3 control mutants; top 1 mutant and 5 control mutants. Both levels pass the thresholds. No test was added for them in this release.
