@@ -141,7 +141,7 @@ The test command is `make ci`.
   - the top's floorplan and scan check on that global placement, and the same check seen to fail on a faulty copy (`top_floorplan_bad`);
   - the ECO wire comparison on small DEF files: the same file passes, and a moved wire, a lost net, an unrouted and a truncated file fail (`eco_wires_cases`).
 
-`.ci/run` took 14 min 7 s on this machine (15 cores) on a clean clone of commit 1afa0bb, with an empty HOME and the release run's partition sign-off beside it (15 passed, 0 failed). On a clean clone of commit 7681198, with nothing else running, it took 19 min 23 s. The target is 20 minutes.
+`.ci/run` took 13 min 0 s on this machine (15 cores) on a clean clone of commit de2b842, with an empty HOME and nothing else running (15 passed, 0 failed). On a clean clone of commit 1afa0bb, with the release run's partition sign-off beside it, it took 14 min 7 s. The target is 20 minutes.
 
 Builds go to `build/`.
 A stage is redone when the content of its inputs changes.
