@@ -17,7 +17,7 @@ CI_VIEW_KINDS := LEF SS TT FF
 
 $(DSK_PART_STAMPS)/views_placed.key: $(DSK_PART_STAMPS)/gp.done dsk-part-force
 	@$(DSK_PART_KEY) $@ -value '$(DSK_PART_SETTINGS) $(CI_VIEW_KINDS)' \
-		-file $(DSK_PART_RESULTS)/3_3_place_gp.odb -file $(DSK_PART_SDC) -file $(DSK_PART_FLOW)/views.tcl
+		-file $(DSK_PART_RESULTS)/3_3_place_gp.odb -file $(DSK_PART_SDC) -file $(DSK_PART_FLOW)/views.tcl -file $(DSK_PART_ROOT)/scripts/view_checks.tcl
 
 $(DSK_PART_STAMPS)/views_placed.done: $(DSK_PART_STAMPS)/views_placed.key
 	mkdir -p $(CI_PART_VIEWS)

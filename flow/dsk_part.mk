@@ -145,7 +145,7 @@ DSK_PART_VIEW_KINDS = LEF SS TT FF
 $(DSK_PART_STAMPS)/views.key: $(DSK_PART_STAMPS)/final.done dsk-part-force
 	@$(DSK_PART_KEY) $@ -value '$(DSK_PART_SETTINGS) $(DSK_PART_VIEW_KINDS)' \
 		-file $(DSK_PART_RESULTS)/6_final.odb -file $(DSK_PART_RESULTS)/6_final.spef \
-		-file $(DSK_PART_SDC) -file $(DSK_PART_FLOW)/views.tcl
+		-file $(DSK_PART_SDC) -file $(DSK_PART_FLOW)/views.tcl -file $(DSK_PART_ROOT)/scripts/view_checks.tcl
 
 $(DSK_PART_STAMPS)/views.done: $(DSK_PART_STAMPS)/views.key
 	mkdir -p $(DSK_PART_VIEWS)

@@ -55,3 +55,12 @@ eco-wires-cases:
 		echo "eco-wires-cases: unrouted passed"; exit 1; \
 	fi
 	echo "eco-wires-cases: every faulty case failed"
+
+# VIEW CHECKS
+# view_checks::rewrite_text on a small view: the good case rewrites every setup and hold
+# value, and a mismatch, a table, an unmeasured arc, a view in ns, an unreadable value, a
+# view with no check arc and a truncated view each stop it.
+.PHONY: view-checks-cases
+
+view-checks-cases:
+	tclsh tests/view_checks_cases.tcl

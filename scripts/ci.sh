@@ -57,6 +57,7 @@ quick_lane() {
     run_step refmodel python3 model/dsk_model.py --self-test
     run_step xcheck make xcheck
     run_step merged_registers bash scripts/merged_registers.sh
+    run_step view_checks_cases make view-checks-cases
 }
 
 simulation_lane() {
@@ -77,7 +78,7 @@ layout_lane() {
 }
 
 # Steps in all lanes; a lane that ends early leaves fewer result lines, and the run fails.
-expected_steps=15
+expected_steps=16
 
 mkdir -p build/ci
 rm -f build/ci/*.results build/ci/*.out

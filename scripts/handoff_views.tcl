@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] report_util.tcl]
+source [file join [file dirname [info script]] view_checks.tcl]
 
 # The top's hand-off views, one a session: the LEF, or the Liberty of one corner (SS, TT or
 # FF). With several corners loaded, every view would get the slow corner's clock-to-output.
@@ -66,15 +67,11 @@ set ::clock_tree_built 1
 
 # The SDC sets a driving cell on every input, and write_timing_model would count it into
 # every arc. The integrator times the chip's own drivers, so set_driving_cell does nothing
-# while the SDC is read.
+# while the SDC is read. The port delays stay out too: the view reads none, and its check
+# arcs are measured again with delays of their own (scripts/view_checks.tcl).
 rename ::set_driving_cell ::handoff_set_driving_cell
 proc ::set_driving_cell {args} {}
-foreach path [report::required_env DSK_SDC] {
-    if {![file isfile $path]} {
-        error "DSK_SDC: no file $path"
-    }
-    source $path
-}
+view_checks::source_constraints [report::required_env DSK_SDC]
 rename ::set_driving_cell ""
 rename ::handoff_set_driving_cell ::set_driving_cell
 
@@ -100,3 +97,7 @@ set_clock_latency -source 0 [all_clocks]
 set library ${name}_[string tolower $view]
 write_timing_model -library_name $library -cell_name $name $folder/$library.lib
 written $folder/$library.lib
+
+# The view's setup and hold arcs with the SDC's derates. rst_n's paths end under the
+# SDC's set_max_delay.
+view_checks::rewrite $folder/$library.lib {rst_n}

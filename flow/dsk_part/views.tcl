@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. .. scripts report_util.tcl]
+source [file join [file dirname [info script]] .. .. scripts view_checks.tcl]
 
 # One view a session: the LEF, or the Liberty of one corner (SS, TT or FF).
 set view [report::required_env DSK_VIEW]
@@ -20,13 +21,14 @@ read_db [report::required_file DSK_ODB]
 
 # CONSTRAINTS
 # The flow's constraints, with every clock and test_mode and scan_en free, so that one view
-# serves both modes of the top. The driving cell stays out.
+# serves both modes of the top. The driving cell stays out. The port delays stay out too:
+# the view reads none, and its check arcs are measured again with delays of their own.
 set routed [expr {[info exists ::env(DSK_SPEF)] && $::env(DSK_SPEF) ne ""}]
 set ::env(DSK_TIMING_VIEW) 1
 if {$routed} {
     set ::clock_tree_built 1
 }
-source [report::required_file DSK_SDC]
+view_checks::source_constraints [report::required_file DSK_SDC]
 
 # PARASITICS
 # The SPEF is read after the constraints. Read before them, the FF view's clock-to-output
@@ -50,3 +52,7 @@ write_timing_model -library_name $name -cell_name dsk_part $folder/$name.lib
 if {![file isfile $folder/$name.lib]} {
     error "no timing view written to $folder/$name.lib"
 }
+
+# The view's setup and hold arcs with the SDC's derates (scripts/view_checks.tcl). rst_n's
+# paths end under the SDC's set_max_delay.
+view_checks::rewrite $folder/$name.lib {rst_n}
