@@ -425,6 +425,15 @@ run, into ``build/handoff/<level>/``:
 
 A manifest lists the files and the commit that they come from. None of it is committed.
 
+The Liberty views are written by OpenROAD's ``write_timing_model``, one corner a session,
+without the SDC's driving cells and port delays. ``write_timing_model`` leaves the SDC's
+derates out of every arc. Their delay arcs take the derates that the integrator sets on the
+block's cell. Their setup and hold arcs are measured again with the level's own 5% derates
+by ``scripts/view_checks.tcl``, which replaces each written value (run record
+``runs/part-views-2.rst``). The setup values of ``rst_n``, whose paths end under a
+``set_max_delay``, keep the figure without derates. The partition's views for the top are
+written the same way.
+
 Four blocks on the line card
 ----------------------------
 
