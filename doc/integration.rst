@@ -296,10 +296,10 @@ Scan
 - The chains held 1,571 to 2,275 flops in run top-route-3. A load of the longest chain takes
   2,275 cycles, 22.75 us at 100 MHz. ``make scan-flush-top`` shifted every chain of the
   routed netlists of run top-route-10 with 0 mismatches.
-- Shift hold at FF is open. Flat timing of run top-route-10 reads -14.8 ps on 58 paths from
-  ``scan_in[4]`` and ``lane_data0`` to ``lane_data3`` into ``u_part0``'s first flops. The
-  top's sign-off reads the same paths at +0.8 ps at the partition pin, against the
-  partition's 30 ps hold budget.
+- Shift hold at FF passes flat in run top-route-11: +10.5 ps from the top's ports into the
+  partitions, +1.2 ps at the worst output. Run top-route-10 read -14.8 ps on 58 paths from
+  ``scan_in[4]`` and ``lane_data0`` to ``lane_data3`` into ``u_part0``, since the partition's
+  views then carried their hold arcs without the partition's derates.
 
 Power
 -----

@@ -371,6 +371,39 @@ estimated from placement. Area is the standard-cell area without macros.
      - 0 (router); sign-off DRC clean
      - 4,587.1
      - `Top of the release run: ECO setup swaps <top-route-10.rst>`_
+   * - part-views-2
+     - ac255f6
+     - dsk_part
+     - views of run part-route-9 written again: setup and hold arcs with the derates
+     - not a flow run
+     - not a flow run
+     - scan_in[4] hold 26.3 ps in the view, 40.7 ps with the derates
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - `Partition timing views: setup and hold arcs with the derates <part-views-2.rst>`_
+   * - part-route-10
+     - ac255f6 (make signoff at b96bffd, no stage input changed)
+     - dsk_part
+     - whole sign-off in make signoff: SIGNOFF PASS
+     - +71.6
+     - 0
+     - +6.1 shift FF
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 3,340.1
+     - `Partition of the closing run of commit ac255f6 <part-route-10.rst>`_
+   * - top-route-11
+     - ac255f6 (make signoff at b96bffd, no stage input changed)
+     - dsk_top
+     - whole sign-off in make signoff: SIGNOFF PASS; flat shift FF hold passes
+     - +21.6
+     - 0
+     - +1.5 shift FF output, +5.0 func FF
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 4,593.3
+     - `Top of the closing run: views with the partition's derates <top-route-11.rst>`_
 
 Bench runs that changed the design:
 
