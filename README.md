@@ -156,7 +156,7 @@ The test command is `make ci`.
   - the top's floorplan and scan check on that global placement, and the same check seen to fail on a faulty copy (`top_floorplan_bad`);
   - the ECO wire comparison on small DEF files: the same file passes, and a moved wire, a lost net, an unrouted and a truncated file fail (`eco_wires_cases`).
 
-`.ci/run` took 14 min 45 s on this machine (15 cores) on a clean clone of commit ac255f6, with an empty HOME, beside the top's detailed routing (16 passed, 0 failed). On a clean clone of commit de2b842, with nothing else running, it took 13 min 0 s (15 steps then). The target is 20 minutes.
+`.ci/run` took 11 min 31 s on this machine (15 cores) on a clean clone of commit 7965d07, with an empty HOME and nothing else running (16 passed, 0 failed). On a clean clone of commit ac255f6, beside the top's detailed routing, it took 14 min 45 s (16 passed). The target is 20 minutes.
 
 Builds go to `build/`.
 A stage is redone when the content of its inputs changes.
