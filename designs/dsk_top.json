@@ -51,7 +51,7 @@
     "inc": [],
     "data": [],
     "seconds": 25,
-    "plusargs": ["+test=workload", "+test=workload_slow", "+test=lane_stop", "+test=reset_stop", "+test=slip", "+test=overhead", "+test=frame_errors", "+test=walk", "+test=scan"]
+    "plusargs": ["+test=workload", "+test=workload_slow", "+test=lane_stop", "+test=reset_stop", "+test=slip", "+test=overhead", "+test=freeze_reset", "+test=frame_errors", "+test=walk", "+test=scan"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dsk_model.py",

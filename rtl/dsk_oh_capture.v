@@ -63,11 +63,12 @@ module dsk_oh_capture (
 
     // FREEZE
     // The bank freezes only at a column 0 that follows a whole capture, so that it holds one frame.
+    // After a reset the bank holds no capture, so complete resets to 0.
     always @(posedge clk) begin
         if (rst) begin
             have_col2     <= 1'b0;
             have_col3     <= 1'b0;
-            complete      <= 1'b1;
+            complete      <= 1'b0;
             frozen        <= 1'b0;
             captured_mfas <= 8'd0;
         end else begin

@@ -317,17 +317,6 @@ proc gray::bound_hold {instance own_lane bus register} {
     return $launch
 }
 
-# The top's constraints drop hold from lane_clk12 to 15 into core_clk by clock, for the scan
-# links from u_part3's lane chains into the top's scan flops. Flat, that exception also
-# takes u_part3's own Gray buses from their lane clocks into core_clk, and a minimum delay
-# does not override it. For this session it goes; the scan links then have hold checks,
-# which the report does not read.
-proc gray::lift_top_scan_link_hold {} {
-    set lane_clocks [get_clocks {lane_clk12 lane_clk13 lane_clk14 lane_clk15}]
-    flat::checked "unset_path_exceptions -hold from lane_clk12 to 15" \
-        [list unset_path_exceptions -hold -from $lane_clocks -to [get_clocks core_clk]]
-}
-
 # {stage {start earliest}} for each bit of a bus, once its hold is bounded
 proc gray::earliest {level instance own_lane bus stages launch} {
     lassign [expected $level $instance $own_lane $bus] launch_clock capture_clock register
@@ -388,9 +377,6 @@ proc gray::measure {} {
     set earliest {}
     if {$corner eq "FF"} {
         stage "hold side"
-        if {$level eq "dsk_top"} {
-            lift_top_scan_link_hold
-        }
         set launches {}
         foreach key [dict keys $rows] {
             lassign $key lane bus

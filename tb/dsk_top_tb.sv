@@ -963,6 +963,9 @@ module dsk_top_tb;
         watchdog_ns = 110000.0;
         mfas_zero_ns = 20000.0;
       end
+      "freeze_reset": begin
+        watchdog_ns = 70000.0;
+      end
       "frame_errors": begin
         watchdog_ns = 80000.0;
         mfas_zero_ns = 56500.0;
@@ -1698,6 +1701,97 @@ module dsk_top_tb;
     if (streams != 1) fail($sformatf("%0d output streams, expected one", streams));
   endtask
 
+  // FREEZE AFTER A RESET
+  // After a reset the bank holds no frame. FREEZE written in START therefore takes effect at the
+  // second column 0 of the first run, when the bank holds that run's first frame M whole.
+  // The test runs after the power-on reset, and again after a reset in mid-traffic.
+  task automatic wait_stream_sofs(longint sofs, real timeout_ns, string what);
+    real limit_ns;
+    limit_ns = $realtime + timeout_ns;
+    while (!stream_on || stream_sofs < sofs) begin
+      #(10.0);
+      if ($realtime > limit_ns) begin
+        fail($sformatf("sof %0d of the output stream not seen within %0.0f ns %s", sofs, timeout_ns, what));
+        return;
+      end
+    end
+  endtask
+
+  // Not frozen, the bank follows the frames read: each word holds frame M or, once captured
+  // again, frame M + 1.
+  task automatic check_bank_follows(longint frame);
+    logic [31:0] value;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int word = 0; word < 7; word++) begin
+        logic [63:0] first;
+        logic [63:0] second;
+        first = overhead_word(slice, word, frame);
+        second = overhead_word(slice, word, frame + 1);
+        for (int half = 0; half < 2; half++) begin
+          reg_read(ADDRESS_OVERHEAD + 16'(16 * slice + 2 * word + half), value);
+          if (value != first[32 * half +: 32] && value != second[32 * half +: 32])
+            fail($sformatf("OVERHEAD instance %0d word %0d half %0d: %h, expected %h of frame %0d or %h of frame %0d", slice, word,
+                           half, value, first[32 * half +: 32], frame, second[32 * half +: 32], frame + 1));
+        end
+      end
+    end
+  endtask
+
+  task automatic freeze_after_reset(string when);
+    logic [31:0] status;
+    longint first_sof;
+    longint first_frame;
+    wait_until(reset_release_ns + 200.0);
+    reg_write(ADDRESS_CTRL, CTRL_RESET | 32'h1);
+    check_frozen_outside_run(1'b0, $sformatf("a freeze request %s", when));
+    first_sof = sof_count + 1;
+    wait_stream_sofs(1, RUN_TIMEOUT_NS, when);
+    if (sof_count != first_sof) fail($sformatf("%0d sof before the first column 0 of the run %s", sof_count - first_sof + 1, when));
+
+    // 500 ns after the first column 0: not frozen, the bank holds frame M
+    wait_until(stream_first_sof_ns + 500.0);
+    first_frame = stream_first_frame;
+    reg_read(ADDRESS_STATUS, status);
+    note($sformatf("%s: first frame %0d of the run, STATUS %h 500 ns after its column 0", when, first_frame, status));
+    if (int'(status[1:0]) != STATE_RUN) fail($sformatf("STATUS state %0d after the first column 0 %s, expected RUN", status[1:0], when));
+    if (status[2] != 1'b0) fail($sformatf("FROZEN 1 after the first column 0 of the run %s: the bank held no frame", when));
+    if (status[31:24] != 8'(first_frame))
+      fail($sformatf("captured MFAS %0d after the first column 0 %s, expected %0d", status[31:24], when, first_frame % 256));
+    check_bank_follows(first_frame);
+
+    // 500 ns after the second column 0: frozen on frame M
+    wait_stream_sofs(2, frame_ns + 1000.0, when);
+    wait_until(stream_last_sof_ns + 500.0);
+    reg_read(ADDRESS_STATUS, status);
+    note($sformatf("%s: STATUS %h 500 ns after the second column 0", when, status));
+    if (status[2] != 1'b1) fail($sformatf("FROZEN 0 after the second column 0 of the run %s", when));
+    check_bank(first_frame);
+
+    // a frame later the bank still holds frame M
+    wait_stream_sofs(3, frame_ns + 1000.0, when);
+    wait_until(stream_last_sof_ns + 500.0);
+    check_running_status(1'b1);
+    check_bank(first_frame);
+
+    // release before the next step
+    reg_write(ADDRESS_CTRL, CTRL_RESET);
+    wait_frozen(1'b0, frame_ns + 500.0, $sformatf("after the freeze release %s", when));
+    check_no_errors(when);
+  endtask
+
+  task automatic test_freeze_reset();
+    power_on();
+    reset_and_settle(200.0);
+    freeze_after_reset("after the power-on reset");
+
+    // a reset pulse in mid-traffic; the lanes keep running
+    #(frame_ns * random_unit());
+    note("rst_n is low for 200 ns in mid-traffic");
+    reset_pulse(200.0);
+    freeze_after_reset("after a reset in mid-traffic");
+    if (streams != 2) fail($sformatf("%0d output streams, expected two", streams));
+  endtask
+
   // The slipping lane sits at offset 63, so that one slip moves it to offset 0 a word later. It
   // carries logical lane 2 or 3, so that FAS stays good and the partition must find the slip.
   task automatic choose_slip_lane();
@@ -1982,6 +2076,7 @@ module dsk_top_tb;
       "reset_stop": test_reset_stop();
       "slip": test_slip();
       "overhead": test_overhead();
+      "freeze_reset": test_freeze_reset();
       "frame_errors": test_frame_errors();
       "walk": test_walk();
       "scan": test_scan();

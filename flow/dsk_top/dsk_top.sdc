@@ -239,18 +239,38 @@ if {$mode ne "shift"} {
 }
 
 # SCAN LINKS OUTSIDE SHIFT
-# Chains 0 to 3 of each partition end on a lane clock. The top carries u_part3's ends into
-# scan flops on core_clk. Outside shift, scan_en is 0 and the scan flops take D, so these
-# links carry no data. Each is bounded to 800 ps without clock latency, like a crossing.
-# u_part3's scan_out[0] to [3] are its only outputs on lane clocks, so the four links are
-# every path from lane_clk12 to 15 into core_clk. Named through those pins, the exception
-# matches no path in sign-off's check.
+# Chains 0 to 3 of each partition end on a lane clock. The top carries u_part3's ends,
+# scan_out[0] to [3], into the SI pins of four scan flops on core_clk. Outside shift,
+# scan_en is 0 and the scan flops take D, so these links carry no data. Each is bounded to
+# 800 ps without clock latency, like a crossing. The exception names the four SI pins, so
+# that it covers these links and no other path from lane_clk12 to 15 into core_clk.
+# The pins are found through any buffers after u_part3's outputs. Before the scan stitch
+# (after global placement) those outputs drive the scan_out ports, and no link exists.
+proc scan_link_inputs {} {
+    set inputs {}
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set link_end [get_fanout -from [get_pins "u_part3/scan_out\[$chain\]"] -endpoints_only -flat]
+        foreach endpoint $link_end {
+            if {[string match */SI [get_full_name $endpoint]]} {
+                lappend inputs $endpoint
+            }
+        }
+    }
+    return $inputs
+}
 if {$mode ne "shift"} {
     set last_lane_clocks [get_clocks {lane_clk12 lane_clk13 lane_clk14 lane_clk15}]
-    # Lane chain ends into the top's core_clk scan flops: no data while scan_en is 0.
-    set_max_delay 800 -ignore_clock_latency -from $last_lane_clocks -to [get_clocks core_clk]
-    # The same links: no hold check across the clocks.
-    set_false_path -hold -from $last_lane_clocks -to [get_clocks core_clk]
+    set lane_link_inputs [scan_link_inputs]
+    if {[llength $lane_link_inputs] == 4} {
+        # Lane chain ends into the top's core_clk scan flops: no data while scan_en is 0.
+        set_max_delay 800 -ignore_clock_latency -from $last_lane_clocks -to $lane_link_inputs
+        # The same links: no hold check across the clocks.
+        set_false_path -hold -from $last_lane_clocks -to $lane_link_inputs
+    } elseif {[llength $lane_link_inputs] == 0} {
+        puts "dsk_top.sdc: u_part3's scan_out\[0\] to \[3\] reach no SI pin; no scan link to bound"
+    } else {
+        error "dsk_top.sdc: u_part3's scan_out\[0\] to \[3\] reach [llength $lane_link_inputs] SI pins, not 4"
+    }
 }
 
 # The register port's reg_clk flops form the tail of one top chain, behind core_clk flops.
