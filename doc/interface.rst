@@ -187,17 +187,19 @@ Partition ports
      - out
      - 4
      - ``core_clk``
-     - lane k holds a valid lane number from its current lock
+     - lane k is locked and holds a valid lane number from this lock
    * - ``sts_lane_num``
      - out
      - 8
      - ``core_clk``
-     - logical number of physical lane k in bits 2k+1:2k
+     - logical number of physical lane k in bits 2k+1:2k, from lane k's last marker notice,
+       0 before the first
    * - ``sts_offset``
      - out
      - 24
      - ``core_clk``
-     - bit offset of physical lane k in bits 6k+5:6k
+     - bit offset of physical lane k in bits 6k+5:6k, from lane k's last marker notice, 0
+       before the first
    * - ``sts_aligned``
      - out
      - 1
@@ -249,8 +251,9 @@ Partition ports
      - ``scan_clk``
      - chain outputs, tied low in the RTL until scan is inserted
 
-Sticky bits and the counter stay set until ``cfg_clear``. A set and a clear in the same
-cycle leave the bit set. A drop and a clear in the same cycle leave the counter at 1.
+Sticky bits and the counter stay set until ``cfg_clear``. ``cfg_clear`` acts at the edge
+after the one that samples it. A set, or a drop, at that edge leaves the bit set, or the
+counter at 1.
 
 Output beats
 ------------
@@ -333,7 +336,7 @@ clear where a 1 is written. A set and a clear in one cycle leave the bit set.
      - CTRL
      - RW
      - 0: FREEZE (overhead freeze request). 15:8: WINDOW, reset 200 (``cfg_window`` of
-       every partition).
+       every partition). Other bits read 0 and ignore writes.
    * - ``16'h0002``
      - STATUS
      - RO
@@ -344,7 +347,7 @@ clear where a 1 is written. A set and a clear in one cycle leave the bit set.
      - RW1C
      - 3:0: ``buf_full`` of instance 3 to 0. 7:4: partition release dropped (a fall of ``sts_aligned``). 11:8: frame
        lock lost. 15:12: MFAS lock lost. Writing a 1 to bits 7:4 also pulses ``cfg_clear`` of
-       that partition.
+       that partition. A partition drop clears both locks and sets only bits 7:4.
    * - ``16'h0004``
      - RESTARTS
      - RO
@@ -366,7 +369,8 @@ clear where a 1 is written. A set and a clear in one cycle leave the bit set.
    * - ``16'h0100 + 16i + 2w + h``
      - OVERHEAD
      - RO
-     - instance i, overhead word w (0 to 6), half h (0: bits 31:0, 1: bits 63:32).
+     - instance i, overhead word w (0 to 6), half h (0: bits 31:0, 1: bits 63:32). A word
+       reads 0 until its column is first captured after a reset.
 
 Overhead word w is, in order: column 2 lanes 1, 2 and 3, then column 3 lanes 0 to 3. A
 write to an RO register changes nothing.
@@ -425,7 +429,9 @@ Where requests meet
      - The release takes effect at the next column 0 read. FROZEN reads 1 until then, and the
        bank is written again from columns 2 and 3 of that frame.
    * - FREEZE written while the controller is not in RUN
-     - No column 0 is read, so neither a freeze nor a release takes effect until RUN.
+     - No column 0 is read, so neither a freeze nor a release takes effect until RUN. A
+       freeze then takes effect at the first column 0 of the run, or at the second after a
+       reset or after a run that stopped between column 2 and column 3.
    * - OVERHEAD read while FROZEN is 0
      - The bank can be written between two reads, so words and halves can come from
        different frames. While FROZEN is 1 every read comes from one frame.

@@ -149,7 +149,7 @@ The lowest matching offset wins.
    * - HUNT
      - The bank tests group ``g`` on the P words that follow entry to HUNT or the last
        change of group. A word exactly P words after an unlock at column 0 is therefore
-       still tested in the old group.
+       still tested in the old group. After a reset, HUNT starts at group 0.
      - A match at ``o``: CONFIRM, with ``o`` stored. No match in P words: the next group.
    * - CONFIRM
      - The bank holds the group of ``o``. Exactly P words after the first match, comparator
@@ -159,7 +159,8 @@ The lowest matching offset wins.
      - The column counter runs 0 to 1023. At column 0 comparator ``o`` is tested.
      - Four misses in a row, or a buffer overflow: HUNT at the group of ``o``.
 
-Lock takes at most ``G + 1`` marker periods from the first word of a clean stream. A miss
+Lock takes at most ``G + 1`` marker periods, counted from the first window whose two words
+are both taken after the lane's reset release. A miss
 while LOCKED is counted but changes nothing else. The lane stays locked and keeps its
 column count.
 
@@ -171,6 +172,7 @@ window on every lane cycle. Column numbers follow the aligned words.
 the core side. Entry to LOCKED clears ``num_valid``.
 
 **Writes.** While LOCKED, every aligned word is written to the lane buffer, column 0 first.
+The column 0 word of the fourth miss is not written.
 The write pointer is 8 bits, binary and Gray. The address is its low 7 bits. Only ``rst_n``
 resets the pointers.
 
@@ -248,7 +250,7 @@ lanes are released together when all have arrived.
      - The first lane to hold: WINDOW, with a timer of ``cfg_window`` cycles.
    * - WINDOW
      - Lanes that are not holding go on reading to their markers. The timer length is read
-       from ``cfg_window`` when the window opens.
+       from ``cfg_window`` when the window opens. A ``cfg_window`` of 0 acts as 1.
      - All four hold, with four different lane numbers: ALIGNED (the release). The timer
        ends first, or the numbers are not all different: every lane drops its marker (a
        holding lane discards its marker word), SEARCH.
@@ -280,8 +282,10 @@ dropped, ``sts_align_err`` set, ``sts_drop_count`` up by one):
 - A lane unlocks (its lock level falls).
 - A lane overflow event.
 
-After a drop, no partial column is sent. The next release starts again at column 0.
-A drop shows on all status outputs in the same core cycle. In a cycle in which
+After a drop, no partial column is sent. Columns read before a drop are still sent whole.
+The next release starts again at column 0.
+A drop shows on all status outputs in the same core cycle, except ``sts_ovf``, which can
+set up to two cycles later. In a cycle in which
 ``sts_align_err`` is set, ``sts_drop_count`` steps or a bit of ``sts_ovf`` is set,
 ``sts_aligned`` is low. ``sts_aligned`` is never high while a lane is unlocked.
 
@@ -291,7 +295,9 @@ description. One instance carries 111.9 Gb/s on 128 Gb/s of capacity.
 
 **Pipeline.** The edge E0 samples the read address into the lane buffers. The read data is
 registered at E1, goes through the crossbar into the beat 0 register at E2, and the beat 1
-register is loaded at E3. All outputs come from registers.
+register is loaded at E3. All outputs come from registers. The read is decided at the edge
+before E0, which registers the read address. A column starts at that edge, and its beat 0
+is loaded three edges later.
 
 **Hold.** ``dsk_hold`` is registered at the partition edge. A column whose read has not
 started when the registered hold is high waits. Columns already read are sent.
@@ -327,7 +333,8 @@ when bits 63:16 of logical lane 0 equal FAS.
 
 - Frame lock is gained after 2 good frames in a row and lost after 4 bad frames in a row.
   A frame is bad when its column 2 fails FAS, or when ``sof`` does not come exactly 1024
-  columns after the last one.
+  columns after the last one. The first ``sof`` after a reset or a fall of ``sts_aligned``
+  counts as on time.
 - 1024 columns without a ``sof`` count as a bad frame.
 - MFAS is compared at column 2 of each frame that is frame-locked after its own FAS test,
   so the frame that gains frame lock counts. Before MFAS lock, the expected value is the
@@ -384,9 +391,12 @@ Overhead capture (``dsk_oh_capture``)
 The capture takes the aligned columns read in RUN. When column 2 and column 3 are read, the
 seven slice overhead words of each instance are written to the capture bank, and the MFAS of
 instance 0 with them. A freeze request, and its release, take effect only when column 0 is
-read, and always for all four instances together. A frozen bank is not written. The bank
-therefore always holds columns 2 and 3 of one frame for all four slices. ``FROZEN`` reads 1
-once the freeze has taken effect.
+read, and always for all four instances together. A frozen bank is not written. A freeze
+takes effect at a column 0 read at which the bank holds columns 2 and 3 of one frame. After
+a reset, or after a run that stopped between column 2 and column 3, that is the second
+column 0 of the next run. A release takes effect at the next column 0 read. While
+``FROZEN`` is 1 the bank holds columns 2 and 3 of one frame for all four slices. ``FROZEN``
+reads 1 once the freeze has taken effect.
 
 Clocks, resets and modes
 ------------------------

@@ -1337,7 +1337,7 @@ module dsk_top_tb;
                    readouts, raised_phase_ns, raised_phase_ns / lane_period_ns, frame_at_request, frame_after_ack, frozen));
   endtask
 
-  // A freeze request or release written outside RUN waits for the first column 0 read in RUN.
+  // A freeze request or release written outside RUN waits until RUN: no column 0 is read outside it.
   task automatic check_frozen_outside_run(bit frozen, string what);
     logic [31:0] status;
     for (int poll = 0; poll < 4; poll++) begin
