@@ -9,6 +9,9 @@ source $::env(TOP_FLOW_DIR)/hold_mend.tcl
 # The stock hold repair stops short on removal of rst_n into the register port's reset
 # synchroniser at the slow corner (RSZ-0064). A delay cell goes in front of each such RESETN
 # pin, where recovery leaves room.
+# It can also stop short at the fast corner (RSZ-0064) on register inputs fed straight from
+# a partition output through one hold buffer. A delay cell goes in front of each register or
+# partition input that still misses hold at the fast corner, where setup leaves room.
 namespace eval top {
     variable post_grt_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
     variable mend_parasitics -global_routing
@@ -19,6 +22,7 @@ proc top::repair_after_global_route {} {
     estimate_parasitics -global_routing
     repair_design_helper
     mend_hold $post_grt_hold_margin 4 *reset_sync*/RESETN slow
+    mend_hold $post_grt_hold_margin 4 * fast
     # The new cells are legalised and their nets routed again.
     global_route -start_incremental
     detailed_placement
