@@ -296,10 +296,10 @@ Scan
 - The chains held 1,571 to 2,275 flops in run top-route-3. A load of the longest chain takes
   2,275 cycles, 22.75 us at 100 MHz. ``make scan-flush-top`` shifted every chain of the
   routed netlists of run top-route-10 with 0 mismatches.
-- Shift hold at FF passes flat in run top-route-11: +10.5 ps from the top's ports into the
-  partitions, +1.2 ps at the worst output. Run top-route-10 read -14.8 ps on 58 paths from
-  ``scan_in[4]`` and ``lane_data0`` to ``lane_data3`` into ``u_part0``, since the partition's
-  views then carried their hold arcs without the partition's derates.
+- Shift hold at FF passes flat in run top-route-12: +15.7 ps from the top's ports into the
+  partitions, +42.9 ps from the top's registers into them, +14.7 ps at the worst output and
+  +7.5 ps at the worst endpoint (inside a partition). The partition's views carry its
+  derates on their hold arcs (``scripts/view_checks.tcl``).
 
 Power
 -----

@@ -404,6 +404,28 @@ estimated from placement. Area is the standard-cell area without macros.
      - 0 (router); sign-off DRC clean
      - 4,593.3
      - `Top of the closing run: views with the partition's derates <top-route-11.rst>`_
+   * - part-route-11
+     - 979e67b (make signoff at baed97e, no stage input changed)
+     - dsk_part
+     - whole sign-off in make signoff: SIGNOFF PASS; figures equal run part-route-10's
+     - +71.6
+     - 0
+     - +6.1 shift FF
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 3,340.1
+     - `Partition of the closing run of commit 1eacd2f <part-route-11.rst>`_
+   * - top-route-12
+     - 73b57e1 (make signoff at baed97e, no stage input changed)
+     - dsk_top
+     - whole sign-off in make signoff: SIGNOFF PASS; flat core clock skew and insertion at SS miss
+     - +36.8
+     - 0
+     - +4.5 func FF
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 4,632.3
+     - `Top of the closing run: overhead freeze after a reset, narrowed scan-link exception <top-route-12.rst>`_
 
 Bench runs that changed the design:
 

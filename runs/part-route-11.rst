@@ -9,9 +9,9 @@ The top's part is run top-route-12.
 - ``signoff run signoff/dsk_part.toml --record`` ran from 22:22 to 22:29, beside the top's
   flow: SIGNOFF PASS, 28 passed. It wrote the partition's rows of ``runs/signoff.csv``;
   they came out equal to those of run part-route-10.
-- ``make signoff`` at commit RECORD_COMMIT, in the same checkout and build folder, found
-  every stage unchanged. Its sign-off of this layout ran from MS_PART_START to
-  MS_PART_END: SIGNOFF PASS, with ``record`` met.
+- ``make signoff`` at commit baed97e, in the same checkout and build folder, found
+  every stage unchanged. Its sign-off of this layout ran from 00:40 to
+  00:49: SIGNOFF PASS, with ``record`` met.
 
 Change against run part-route-10
 --------------------------------
