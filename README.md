@@ -156,7 +156,7 @@ The test command is `make ci`.
   - the top's floorplan and scan check on that global placement, and the same check seen to fail on a faulty copy (`top_floorplan_bad`);
   - the ECO wire comparison on small DEF files: the same file passes, and a moved wire, a lost net, an unrouted and a truncated file fail (`eco_wires_cases`).
 
-`.ci/run` took 11 min 31 s on this machine (15 cores) on a clean clone of commit 7965d07, with an empty HOME and nothing else running (16 passed, 0 failed). On a clean clone of commit ac255f6, beside the top's detailed routing, it took 14 min 45 s (16 passed). The target is 20 minutes.
+`.ci/run` took 12 min 37 s on this machine (15 cores) on a clean clone of commit b3ab884, with an empty HOME and nothing else running (16 passed, 0 failed). On a clean clone of commit 1eacd2f, beside the top's flow, it took 14 min 24 s (16 passed). The target is 20 minutes.
 
 Builds go to `build/`.
 A stage is redone when the content of its inputs changes.
