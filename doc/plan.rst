@@ -466,6 +466,21 @@ Clock plan
 - A register more than 35 um from its leaf buffer moves to a copy of that buffer fed from
   the same parent. The builder's clusters follow the narrow channels, and six leaves of 25
   registers ran 70 to 150 um along them, with up to 123 ps of clock slew at TT.
+- Leaves at the far ends of the logic column stand up to 130 um from the buffer that feeds
+  them. Where one feed has two or more such leaves, they move to a copy of that feed's
+  driver, on the same parent net, at their centre or halfway to it. The copy stays only
+  where the estimate reads the latest leaf below that parent net earlier.
+- The builder balances the tree's levels, not its wires. After it, every leaf whose
+  registers take the clock more than 45 ps before the latest leaf (SS, wires estimated from
+  placement) gets a clock buffer in front of its leaf buffer, one a pass, until it is within
+  45 ps. The delay buffers between the clock mux and the tree's root then follow the top
+  registers' raised mean, so the latest leaf, which sets the insertion, comes earlier.
+- The placement estimate misses some clock nets by 40 to 70 ps: nets that cross the SRAM
+  column, and long feeds that routing puts on the upper layers. The ECO stage measures the
+  leaves again on the extracted wires at SS. Every core tree buffer whose leaves all lie
+  more than 30 ps after the median leaf takes its faster flavour, and every one whose leaves
+  all lie more than 20 ps before it takes its slower flavour. The flavours share footprint
+  and pins, so no wire changes.
 - ``reg_clk`` has one tree at the top, over the register block in the foot of the L.
 - The crossings are bounded by data path delay alone, so no tree has to be balanced against
   another domain.

@@ -1,8 +1,9 @@
 source $::env(TOP_FLOW_DIR)/clock_common.tcl
 
 # ECO ON THE ROUTED TOP
-# Runs before the fill cells, on the routed database. Three edits, which need no routing, since
+# Runs before the fill cells, on the routed database. Four edits, which need no routing, since
 # the flavours of a cell share footprint and pins and every wire stays as it is:
+# - clock leaves by the flavour of the core tree's buffers, on the extracted wires;
 # - slew by a faster flavour of the driver (RVT to LVT, LVT to SLVT), where hold leaves room;
 # - setup by a faster flavour of cells on an endpoint's worst path, where hold leaves room;
 # - hold by a slower flavour of the launching register (SLVT to LVT, LVT to RVT), where its
@@ -316,6 +317,130 @@ proc top::swap_for_setup {} {
     return $swapped
 }
 
+# CLOCK LEAVES ON THE EXTRACTED WIRES
+# The clock-tree stage balances the core tree's leaves on wires estimated from placement.
+# Extraction reads some clock nets 40 to 70 ps away from that estimate: nets that cross
+# the SRAM column, and long feeds that routing puts on the upper layers. Here the leaves are
+# measured again on the extracted wires, at SS. Every clock buffer all of whose leaves lie
+# more than trim_late_ps after the median leaf takes its faster flavour, so that a late
+# branch speeds up along its whole length. Every clock buffer all of whose leaves lie more
+# than trim_early_ps before the median takes its slower flavour. Each round swaps one
+# flavour step, and the leaves are measured again after it. The flavours share footprint and pins, so no wire
+# changes.
+namespace eval top {
+    # ps from the median leaf, at SS
+    variable trim_late_ps 30.0
+    variable trim_early_ps 20.0
+    variable trim_rounds 2
+}
+
+# {leaf net name} lists below each clock buffer of the core tree, by buffer name
+proc top::leaves_by_buffer {root_name} {
+    set below {}
+    foreach net [leaf_nets $root_name] {
+        set name [$net getName]
+        set current $net
+        while {$current ne "NULL"} {
+            set driver [driver_of $current]
+            if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+                break
+            }
+            dict lappend below [[$driver getInst] getName] $name
+            set current [[input_of [$driver getInst]] getNet]
+        }
+    }
+    return $below
+}
+
+proc top::median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Buffers all of whose leaves pass the test
+proc top::buffers_with {below arrivals test} {
+    set chosen {}
+    dict for {buffer leaves} $below {
+        set all 1
+        foreach leaf $leaves {
+            if {![dict exists $arrivals $leaf] || ![{*}$test [dict get $arrivals $leaf]]} {
+                set all 0
+                break
+            }
+        }
+        if {$all} {
+            lappend chosen $buffer
+        }
+    }
+    return $chosen
+}
+
+proc top::is_late {limit value} {
+    return [expr {$value > $limit}]
+}
+
+proc top::is_early {limit value} {
+    return [expr {$value < $limit}]
+}
+
+proc top::swap_buffers {names direction} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set swapped 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set other [expr {$direction eq "faster" ? [faster_master $master] : [slower_master $master]}]
+        if {$other eq "" || [$db findMaster $other] eq "NULL"} {
+            continue
+        }
+        $inst swapMaster [$db findMaster $other]
+        incr swapped
+    }
+    return $swapped
+}
+
+proc top::leaf_spread {root_name} {
+    set arrivals {}
+    foreach net [leaf_nets $root_name] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+            }
+        }
+        dict set arrivals [$net getName] [mean_arrival $pins]
+    }
+    return $arrivals
+}
+
+proc top::trim_clock_leaves {root_name} {
+    variable trim_late_ps
+    variable trim_early_ps
+    variable trim_rounds
+    set below [leaves_by_buffer $root_name]
+    # A pin's arrival property does not build the timing graph, and on a graph not yet built
+    # it crashes the session: a full timing update comes first.
+    report_worst_slack -max -digits 1
+    for {set round 1} {$round <= $trim_rounds} {incr round} {
+        set arrivals [leaf_spread $root_name]
+        set values [dict values $arrivals]
+        set middle [median $values]
+        set late [buffers_with $below $arrivals [list top::is_late [expr {$middle + $trim_late_ps}]]]
+        set early [buffers_with $below $arrivals [list top::is_early [expr {$middle - $trim_early_ps}]]]
+        set faster [swap_buffers $late faster]
+        set slower [swap_buffers $early slower]
+        utl::info FLW 961 [format "eco: clock leaves round %d: %.1f to %.1f ps, median %.1f ps (SS); %d buffers faster, %d slower." \
+            $round [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $middle $faster $slower]
+        if {!$faster && !$slower} {
+            break
+        }
+    }
+    set values [dict values [leaf_spread $root_name]]
+    utl::info FLW 962 [format "eco: clock leaves after the trim: %.1f to %.1f ps (SS)." \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 # The flow's constraints give the 32 local_value registers 60 ps more setup uncertainty than
 # sign-off's modes, as a guard band for the global-route estimate on their long wires. This
 # stage reads extracted parasitics, so the clock's own uncertainty applies to them here.
@@ -327,11 +452,13 @@ proc top::drop_estimate_guard_band {} {
     unset_clock_uncertainty -setup $pins
 }
 
-# Slew first: a faster driver takes hold slack, which the setup and hold swaps then see.
+# The clock trim first: it moves the clock arrivals that every later edit reads.
+# Slew next: a faster driver takes hold slack, which the setup and hold swaps then see.
 # Setup before hold: a register slowed for hold keeps the setup reserve.
 proc top::routed_eco {} {
     read_routed_parasitics
     drop_estimate_guard_band
+    trim_clock_leaves core_clock
     swap_for_slew
     swap_for_setup
     swap_for_hold

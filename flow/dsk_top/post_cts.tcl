@@ -301,6 +301,228 @@ top::split_long_leaves core_clock 35.0
 top::refeed_far_leaves core_clock 60.0 20.0
 top::attach_ram_clocks
 
+# FAR FEEDS
+# The far north and south ends of the logic column lie furthest from the root. There the
+# builder's bottom nets run 90 to 130 um with up to 16 leaf buffers on them, and a leaf can
+# stand 60 to 100 um from its feed with no other feed of its depth nearer. Such leaves take
+# the clock 60 to 75 ps after the leaves near the root (SS, extracted), and set both the
+# skew across levels and the insertion. The far leaves of one feed move to a copy of the
+# feed's driver on the same parent net, so that they keep the tree's depth and lose the long
+# unbuffered wire. The copy stands either at the centre of those leaves or halfway between
+# the driver and that centre, whichever gives the earlier latest leaf by the estimate. The
+# latest leaf counts over every leaf below the feed's parent net, since the copy loads that
+# net too: a copy for one leaf across the SRAM column hung 50 um of wire on its parent net,
+# and global routing then read that net's other leaves and an SRAM 90 ps later. A feed with
+# one far leaf keeps it, and a copy that makes the latest leaf later is taken out again.
+proc top::register_pins_of {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_register $inst]} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    return $pins
+}
+
+# Mean late clock arrival (ps, slow corner) at the registers of each leaf net, by net name
+proc top::leaf_arrivals {nets} {
+    set arrivals {}
+    foreach net $nets {
+        set pins [register_pins_of $net]
+        if {[llength $pins]} {
+            dict set arrivals [$net getName] [mean_arrival $pins]
+        }
+    }
+    return $arrivals
+}
+
+# The latest of the leaves' mean arrivals, after a new estimate of the wires
+proc top::latest_leaf {leaf_nets} {
+    estimate_parasitics -placement
+    set latest ""
+    foreach arrival [dict values [leaf_arrivals $leaf_nets]] {
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+proc top::move_inputs {buffers net} {
+    foreach buffer $buffers {
+        set iterm [input_of $buffer]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Far leaf buffers by the name of their feed net
+proc top::far_leaf_groups {root_name bound} {
+    set groups {}
+    foreach net [leaf_nets $root_name] {
+        set buffer [[driver_of $net] getInst]
+        set feed [[input_of $buffer] getNet]
+        set feeder [driver_of $feed]
+        if {$feeder eq "NULL" || ![is_clock_buffer [$feeder getInst]]} {
+            continue
+        }
+        if {[distance [centre $buffer] [centre [$feeder getInst]]] > $bound} {
+            dict lappend groups [$feed getName] $buffer
+        }
+    }
+    return $groups
+}
+
+# Leaf nets whose chain of parent nets reaches the net "above"
+proc top::leaves_below {root_name above} {
+    set found {}
+    foreach net [leaf_nets $root_name] {
+        set parent [parent_net $net]
+        while {$parent ne "NULL"} {
+            if {$parent eq $above} {
+                lappend found $net
+                break
+            }
+            set parent [parent_net $parent]
+        }
+    }
+    return $found
+}
+
+proc top::copy_far_feed {root_name feed buffers} {
+    set feeder [[driver_of $feed] getInst]
+    set leaf_nets [leaves_below $root_name [[input_of $feeder] getNet]]
+    set x_sum 0
+    set y_sum 0
+    foreach buffer $buffers {
+        lassign [centre $buffer] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    set count [llength $buffers]
+    set centre [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+    lassign [centre $feeder] feeder_x feeder_y
+    set halfway [list [expr {($feeder_x + [lindex $centre 0]) / 2}] [expr {($feeder_y + [lindex $centre 1]) / 2}]]
+
+    set before [latest_leaf $leaf_nets]
+    set copy [clock_buffer [$feeder getMaster] clkbuf_far_[$feeder getName] \
+        [[input_of $feeder] getNet] {*}$centre]
+    set copy_net [[$copy getFirstOutput] getNet]
+    move_inputs $buffers $copy_net
+    set width [[$copy getMaster] getWidth]
+    set best ""
+    set best_place ""
+    foreach place [list $centre $halfway] {
+        $copy setLocation [expr {[lindex $place 0] - $width / 2}] [lindex $place 1]
+        set latest [latest_leaf $leaf_nets]
+        if {$best eq "" || $latest < $best} {
+            set best $latest
+            set best_place $place
+        }
+    }
+    set name [$copy getName]
+    if {$best >= $before} {
+        utl::info FLW 956 [format "%s taken out: %d far leaves; latest leaf below its parent net %.1f ps before, %.1f ps at best with it." \
+            $name $count $before $best]
+        move_inputs $buffers $feed
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $copy_net
+        return 0
+    }
+    $copy setLocation [expr {[lindex $best_place 0] - $width / 2}] [lindex $best_place 1]
+    set where [expr {$best_place eq $centre ? "at their centre" : "halfway to their centre"}]
+    utl::info FLW 954 [format "%s %s: %d far leaves; latest leaf below its parent net %.1f ps before, %.1f ps after." \
+        $name $where $count $before $best]
+    return 1
+}
+
+proc top::copy_far_feeds {root_name bound_um} {
+    set block [ord::get_db_block]
+    set bound [expr {int($bound_um * [$block getDbUnitsPerMicron])}]
+    set groups [far_leaf_groups $root_name $bound]
+    set kept 0
+    set tried 0
+    dict for {feed_name buffers} $groups {
+        if {[llength $buffers] < 2} {
+            continue
+        }
+        incr tried
+        incr kept [copy_far_feed $root_name [$block findNet $feed_name] $buffers]
+    }
+    utl::info FLW 957 "Far feeds of $root_name: $kept of $tried feed copies kept; [expr {[dict size $groups] - $tried}] feeds with one far leaf left as they are."
+    return $kept
+}
+
+# LEAF BALANCE
+# The builder balances the tree's levels, not its wires, so the leaves' arrivals still spread
+# with their distance from the root. Each leaf whose registers take the clock more than the
+# window before the latest leaf gets a clock buffer in front of its leaf buffer, beside it,
+# one a pass, until it is within the window. The window is judged at SS with wires estimated
+# from placement. One leaf's estimate differs from sign-off's extraction by about 10 ps (one
+# standard deviation), and the window leaves room for that within the 100 ps limit. The
+# latest leaf sets the insertion and is not moved. The padding raises the top registers'
+# mean, and the delay buffers at the root that bring the top to the partitions follow that
+# mean, so the latest leaf comes earlier from the top pin.
+proc top::pad_leaf {buffer master_name pass} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [centre $buffer] x y
+    set input [input_of $buffer]
+    set name [$buffer getName]
+    insert_buffer -buffer_cell $master_name -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkpad${pass}_$name -net_name clkpad${pass}_${name}_net
+    # the pad's output net drives the leaf buffer: a clock net
+    [[input_of $buffer] getNet] setSigType CLOCK
+}
+
+proc top::balance_leaves {root_name window_ps master_name passes} {
+    set block [ord::get_db_block]
+    set padded 0
+    set first_spread ""
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_parasitics -placement
+        set nets [leaf_nets $root_name]
+        set arrivals [leaf_arrivals $nets]
+        set values [dict values $arrivals]
+        set latest [tcl::mathfunc::max {*}$values]
+        set earliest [tcl::mathfunc::min {*}$values]
+        if {$first_spread eq ""} {
+            set first_spread [expr {$latest - $earliest}]
+        }
+        set floor [expr {$latest - $window_ps}]
+        set early {}
+        dict for {name arrival} $arrivals {
+            if {$arrival < $floor} {
+                lappend early $name
+            }
+        }
+        utl::info FLW 958 [format "Leaf balance pass %d: %d leaves from %.1f to %.1f ps, %d before %.1f ps." \
+            $pass [llength $values] $earliest $latest [llength $early] $floor]
+        if {![llength $early]} {
+            break
+        }
+        foreach name $early {
+            pad_leaf [[driver_of [$block findNet $name]] getInst] $master_name $pass
+            incr padded
+        }
+    }
+    estimate_parasitics -placement
+    set values [dict values [leaf_arrivals [leaf_nets $root_name]]]
+    utl::info FLW 959 [format "Leaf balance of %s: %d clock buffers; leaf spread %.1f ps before, %.1f ps after (SS, estimated)." \
+        $root_name $padded $first_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    if {$pass > $passes} {
+        utl::warn FLW 960 "Leaf balance of $root_name stopped after $passes passes with leaves before the window."
+    }
+}
+
+# The tree's own arrivals from here on: the clocks propagate through the built tree.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+top::copy_far_feeds core_clock 60.0
+top::balance_leaves core_clock 45.0 BUFx4f_ASAP7_75t_L 8
+
 # SCAN CLOCK AT THE MUX
 proc top::attach_scan_clock_mux {} {
     set block [ord::get_db_block]

@@ -23,6 +23,10 @@ proc top::repair_after_global_route {} {
     repair_design_helper
     mend_hold $post_grt_hold_margin 4 *reset_sync*/RESETN slow
     mend_hold $post_grt_hold_margin 4 * fast
+    # top::mend_hold leaves SRAM inputs (FLW-0943). The stock repair above can spend its
+    # capped passes on a partition input that it cannot mend, and end before it reaches
+    # them. With those inputs mended, one more stock pass reaches the SRAM inputs.
+    repair_timing_helper -hold
     # The new cells are legalised and their nets routed again.
     global_route -start_incremental
     detailed_placement
