@@ -14,16 +14,16 @@ dsk_part,synth_cells,26398
 dsk_part,timed_endpoints,10904
 dsk_part,wire_length_um,134234
 dsk_top,bench_out_gbps,447.578
-dsk_top,cell_area_um2,4632.31
+dsk_top,cell_area_um2,4625.36
 dsk_top,core_area_um2,126083
 dsk_top,die_area_um2,126995
 dsk_top,excepted_endpoints,242
 dsk_top,exceptions,30
-dsk_top,hold_slack_ns,0.004453
+dsk_top,hold_slack_ns,0.008213
 dsk_top,max_delays_ns,1.3
 dsk_top,period_ns,1
-dsk_top,power_mw,228.485
-dsk_top,setup_slack_ns,0.03681
+dsk_top,power_mw,229.724
+dsk_top,setup_slack_ns,0.041579
 dsk_top,synth_cells,20562
 dsk_top,timed_endpoints,30290
-dsk_top,wire_length_um,607134
+dsk_top,wire_length_um,604302
