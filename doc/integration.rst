@@ -296,9 +296,9 @@ Scan
 - The chains held 1,571 to 2,275 flops in run top-route-3. A load of the longest chain takes
   2,275 cycles, 22.75 us at 100 MHz. ``make scan-flush-top`` shifted every chain of the
   routed netlists of run top-route-10 with 0 mismatches.
-- Shift hold at FF passes flat in run top-route-12: +15.7 ps from the top's ports into the
-  partitions, +42.9 ps from the top's registers into them, +14.7 ps at the worst output and
-  +7.5 ps at the worst endpoint (inside a partition). The partition's views carry its
+- Shift hold at FF passes flat in run top-route-13: +7.4 ps from the top's ports into the
+  partitions, +34.9 ps from the top's registers into them, +16.6 ps at the worst output and
+  +7.5 ps at the worst endpoint inside a partition. The partition's views carry its
   derates on their hold arcs (``scripts/view_checks.tcl``).
 
 Power

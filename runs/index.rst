@@ -426,6 +426,17 @@ estimated from placement. Area is the standard-cell area without macros.
      - 0 (router); sign-off DRC clean
      - 4,632.3
      - `Top of the closing run: overhead freeze after a reset, narrowed scan-link exception <top-route-12.rst>`_
+   * - top-route-13
+     - 978ff43 (make signoff at fcb34e5, no stage input changed)
+     - dsk_top
+     - whole sign-off in make signoff: SIGNOFF PASS; flat core clock skew passes (84.4 ps at SS), insertion misses (604.6 ps)
+     - +41.6
+     - 0
+     - +8.2 shift FF
+     - 0
+     - 0 (router); sign-off DRC clean
+     - 4,625.4
+     - `Top of the closing run: core clock tree built to the skew target <top-route-13.rst>`_
 
 Bench runs that changed the design:
 
