@@ -178,3 +178,6 @@ Reading
 - After the tree, the pins of ``u_part0`` to ``u_part2`` stand 5 to 11 ps before their
   target and ``u_part3``'s 10 ps after it. Flat at SS, the partitions' registers are
   14.9 ps later than the top's on average (run top-route-12: 18.7 ps).
+- The SRAMs take the clock 48.7 ps before the top's registers on average, flat at SS
+  (460.7 and 509.4 ps): the leaf balance pads the register leaves, and the SRAM feeds stay
+  where they join the tree.

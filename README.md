@@ -72,6 +72,7 @@ The records are `runs/part-route-11.rst` and `runs/top-route-13.rst`.
   - hold at FF: +8.2 ps at sign-off in shift (`scan_in[5]` into `u_part0`), +7.4 ps flat; +11.2 ps at sign-off in func, +5.6 ps flat (`u_part1`'s `dsk_data` into `u_buffer1/in_data`). The partition view's clock-to-output arcs stand a few ps longer than flat timing, and `scripts/view_checks.tcl` does not measure delay arcs;
   - partition hold in shift at FF: +6.1 ps;
   - the top's hold gap (`make hold-gap`): largest 15.0 ps, equal to its repair margin of 15 ps.
+- The SRAMs take the clock about 50 ps before the top's registers (flat at SS, means 460.7 and 509.4 ps): the leaf balance pads the register leaves, and the SRAM feeds stay where they join the tree. Sign-off passes their paths; the effect on their setup and hold margins was not traced.
 - `test_mode`'s wire to the partitions: one BUFx10 drives 93.6 fF of wire over 479 um in run top-route-12. A probe on that run's final database with sign-off's SS SPEF and `test_mode` free read 912 to 1,660 ps of slew at `u_part1` to `u_part3`'s `test_mode` pins, against the 320 ps limit. Sign-off holds `test_mode` constant in both modes and does not judge this net. It was not measured on run top-route-13.
 - The partition's clock-tree stage has given more than one database from the same inputs at the same 8 threads (setup-type worst +59.3, +70.2, +69.9, +71.6 and +71.6 ps in runs part-route-8, -7, -9, -10 and -11); its cause was not traced.
 - The ECO stage reads its hold misses once, before its hold swaps, and reports no timing after its last swap; sign-off judges the result. 19 hold endpoints within its 10 ps margin took no swap.
